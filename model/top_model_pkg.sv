@@ -199,6 +199,7 @@ package top_model_pkg;
     int packets_matched;
     int drops_seen;
     int lost_seen;
+    int crowded_records;            // records that met eight or more outstanding
     int terminations_seen;
     int overwritten_packets;
 
@@ -216,6 +217,7 @@ package top_model_pkg;
       packets_matched = 0;
       drops_seen = 0;
       lost_seen = 0;
+      crowded_records = 0;
       terminations_seen = 0;
       overwritten_packets = 0;
       clear_core();
@@ -735,6 +737,8 @@ package top_model_pkg;
       expected.lazy = lazy;
       expected.cycle = cycle;
       expected.maybe_dropped = outstanding >= RESPONSE_DEPTH;
+      if (expected.maybe_dropped)
+        crowded_records++;
       expected.maybe_lost = readout_in_reset && cycle < readout_reset_cycle + SETTLE_CYCLES;
       responses[s].push_back(expected);
     endfunction

@@ -124,6 +124,7 @@ module trg_top_tb;
   int reads_during_own_drain;
   longint next_action[NUM_STREAMS];
   longint last_stop[NUM_STREAMS];
+  longint last_arm[NUM_STREAMS];
   int read_pick[NUM_STREAMS];
   int tile_registers[$];
 
@@ -645,13 +646,18 @@ module trg_top_tb;
   endfunction
 
   // Armed and triggered rings are cleared, stopped ones drain.
+  // A clear to a ring one entry short of POST_COUNT is itself that last
+  // entry, so it would meet a stopped ring, which the specification leaves
+  // open. That ring gets a stop instead and drains.
   task automatic wind_down();
     for (int s = 0; s < NUM_STREAMS; s++)
       generator[s] = GEN_NONE;
     wait_sent();
     cycles(12);
     for (int s = 0; s < NUM_STREAMS; s++)
-      if (model.ring_state[s] == RING_ARMED || model.ring_state[s] == RING_TRIGGERED)
+      if (model.ring_state[s] == RING_TRIGGERED && model.ring_post_left[s] == 1)
+        top_write(s, REG_CAP_CMD, CMD_STOP);
+      else if (model.ring_state[s] == RING_ARMED || model.ring_state[s] == RING_TRIGGERED)
         top_write(s, REG_CAP_CMD, CMD_CLEAR);
     wait_quiet(8000);
   endtask
@@ -1522,16 +1528,30 @@ module trg_top_tb;
     end
   endfunction
 
+  // The model shows the ring armed only once the arm has left the tile. A
+  // second arm sent before then is refused, and its record is one that
+  // outstanding() never counted, so the host would overrun the response FIFO.
   function automatic void chain_action(int s);
     int pick;
     next_action[s] = model.cycle + 4 + $urandom_range(8);
-    if (model.ring_state[s] == RING_IDLE)
-      top_write(s, REG_CAP_CMD, CMD_ARM, 1);
+    if (model.ring_state[s] == RING_IDLE) begin
+      if (model.cycle >= last_arm[s] + HOST_SPACING) begin
+        top_write(s, REG_CAP_CMD, CMD_ARM, 1);
+        last_arm[s] = model.cycle;
+      end
+    end
     else if (host_may_read(s)) begin
       pick = read_pick[s] % 8;
       tile_read(s, seq_address(pick / 2, 1 + pick % 2), 1);
       read_pick[s]++;
     end
+  endfunction
+
+  // The host keeps to its limit here, so no record may find eight outstanding.
+  function automatic void check_host_limit();
+    if (model.crowded_records != 0)
+      fail($sformatf("bench: %0d records found eight or more outstanding on their stream",
+                     model.crowded_records));
   endfunction
 
   task automatic read_counts();
@@ -1551,6 +1571,7 @@ module trg_top_tb;
         generator[s] = GEN_SHORT;
       run_hosts(HOST_CHAINS, 450);
       wind_down();
+      check_host_limit();
     end
 
     for (int s = 0; s < NUM_STREAMS; s++)
@@ -1567,6 +1588,7 @@ module trg_top_tb;
       wait_sent();
       read_counts();
       wait_quiet(2000);
+      check_host_limit();
     end
   endtask
 
@@ -1702,6 +1724,7 @@ module trg_top_tb;
       responses_seen[s] = 0;
       last_record_cycle[s] = -100;
       last_stop[s] = -100;
+      last_arm[s] = -100;
       read_pick[s] = s;
     end
     step_next = 0;
