@@ -8,6 +8,11 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell jq -r '.files[]' $(P
 export SDC_FILE = $(PROJECT_ROOT)/constraints/trg_tile.sdc
 export SYNTH_HDL_FRONTEND = slang
 
+# Unpacked arrays stay registers. As a memory, the delay line is packed into
+# two 128-bit words whose flops take the names of other stages, and the RTL
+# check at sign-off then pairs the wrong flops.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+
 # SYNTHESIS
 # LVT comes first, so flops and clock buffers are LVT. RVT stays loaded for
 # the clock gate wrapper and the port driver in the SDC.

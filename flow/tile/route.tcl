@@ -20,14 +20,16 @@ estimate_parasitics -global_routing
 report_stage "global route"
 
 # REPAIR
-repair_design
+# Sign-off found 39 slew misses on one net of run tile-4 where this repair saw
+# 2, and hold 2.2 ps short at FF, so both get margins here.
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair_timing.rpt
