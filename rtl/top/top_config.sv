@@ -262,13 +262,20 @@ module top_config
   assign push = record & !full;
   assign drop = record & full;
 
+  // The slot at write_ptr is clocked for every command that may record, so
+  // that the gate enable stays clear of the command check, which crosses the
+  // die. Without a push that slot stays free and is never read.
+  logic        may_record;
+
+  assign may_record = (top_command | tile_response) & !full;
+
   for (genvar i = 0; i < RESPONSE_DEPTH; i++) begin : g_slot
     logic        slot_clk;
     logic [54:0] stored;
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (push & (write_ptr == 3'(i))),
+      .enable      (may_record & (write_ptr == 3'(i))),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -305,9 +312,10 @@ module top_config
 
   assign drop_write = write_enable & select[4];
 
+  // Gated on any command while full, for the same reason as the slots.
   clock_gate u_drop_gate (
     .clk         (clk),
-    .enable      (drop | drop_write | !rst_n),
+    .enable      (((top_command | tile_response) & full) | drop_write | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (drop_clk)
   );
@@ -316,7 +324,7 @@ module top_config
   always_ff @(posedge drop_clk) begin
     if (!rst_n || drop_write) begin
       drop_count <= '0;
-    end else if (drop_count != 16'hFFFF) begin
+    end else if (drop && drop_count != 16'hFFFF) begin
       drop_count <= drop_count + 16'd1;
     end
   end
