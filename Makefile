@@ -12,8 +12,8 @@ SIGNOFF ?= signoff
 
 # HAND-OFF VIEWS
 # The tile's GDS, LEF, Liberty per corner, netlist, SPEF and SDC, and the
-# top's GDS, DEF and netlist.
-views: tile-views top-final
+# top's GDS, LEF, Liberty per corner, netlist, SPEF and SDC.
+views: tile-views top-views
 
 help:
 	@echo "make ci          checks run on every landing (functions, flow to global placement, early sign-off)"

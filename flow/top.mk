@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
 
 TOP_BUILD := build/top
-TOP_THREADS := 4
+TOP_THREADS := 6
 TOP_VT := LVT RVT SLVT
 
 TILE_VIEWS ?= build/tile/views
@@ -15,9 +15,24 @@ TOP_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_VT="$(TOP_VT)" TOP_THRE
 	TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
 	TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST)
 TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_init -threads $(TOP_THREADS)
-TOP_COMMON := flow/top/setup.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/pins.tcl constraints/trg_top.sdc $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+# The top's layout is remade when the tile's abstract changes. A new timing
+# view of the tile alone remakes the hand-off views, and sign-off judges the
+# top against it; the layout stages use whichever view is there.
+TOP_COMMON := flow/top/setup.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/pins.tcl constraints/trg_top.sdc $(TILE_LEF)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-ci top-image
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-early top-ci top-image top-inputs
+
+# As in the tile: a stage runs again when the content of its inputs changes,
+# not their dates. Each stage hashes its inputs into a stamp that is replaced
+# only when the hashes differ, and the stage's output depends on that stamp.
+define top_stamp
+$(TOP_BUILD)/$(1).inputs: $(2) top-inputs
+	@mkdir -p $$(@D)/logs
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+top-inputs:
 
 # SYNTHESIS
 # ORFS runs Yosys alone. Its platform file sets DONT_USE_CELLS, so the list is
@@ -28,9 +43,13 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_RTL := $(shell jq -r '.files[]' design.json)
 TOP_ORFS_RESULTS := $(CURDIR)/$(TOP_ORFS)/results/asap7/trg_top/base
 
+# The tile is a black box here, known by its ports; those come from its RTL,
+# which is among the design's files, so its timing views are no input.
+$(eval $(call top_stamp,synth,flow/top/config.mk design.json $(TOP_RTL)))
+
 top-synth: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/synth.v: flow/top/config.mk design.json $(TOP_RTL) $(TILE_LIB_SLOW) $(TILE_LEF)
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 	rm -rf $(TOP_ORFS)
 	mkdir -p $(TOP_BUILD)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_ORFS) \
@@ -42,26 +61,34 @@ $(TOP_BUILD)/synth.v: flow/top/config.mk design.json $(TOP_RTL) $(TILE_LIB_SLOW)
 # FLOORPLAN, PINS, TAPS, GRID AND SCAN FLOPS
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_COMMON) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl signoff/trg_top.toml
+$(eval $(call top_stamp,floorplan,$(TOP_NETLIST) $(TOP_COMMON) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl signoff/trg_top.toml))
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log flow/top/floorplan.tcl
 
 # PLACEMENT
 top-place: $(TOP_BUILD)/3_place.odb
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_COMMON) flow/top/place.tcl
+$(eval $(call top_stamp,place,$(TOP_BUILD)/2_floorplan.odb $(TOP_COMMON) flow/top/place.tcl))
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.inputs
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log flow/top/place.tcl
 
 # CLOCK TREES
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_COMMON) flow/top/cts.tcl
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/3_place.odb $(TOP_COMMON) flow/top/cts.tcl))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/top/cts.tcl
 
 # ROUTING
 top-route: $(TOP_BUILD)/5_route.odb
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_COMMON) flow/top/route.tcl
+$(eval $(call top_stamp,route,$(TOP_BUILD)/4_cts.odb $(TOP_COMMON) flow/top/route.tcl))
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/top/route.tcl
 
 # FILL, GDS, NETLIST AND DEF
@@ -69,11 +96,28 @@ TILE_GDS ?= build/tile/6_final.gds
 
 top-final: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/5_route.odb $(TOP_COMMON) flow/top/final.tcl flow/top/gds.py $(TILE_GDS)
+$(eval $(call top_stamp,final,$(TOP_BUILD)/5_route.odb $(TOP_COMMON) flow/top/final.tcl flow/top/gds.py $(TILE_GDS)))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/final.inputs
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/top/final.tcl
 	klayout -zz -r flow/top/gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd vt="$(TOP_VT)" \
 		-rd def_path=$(TOP_BUILD)/6_final.def -rd tile_lef=$(TILE_LEF) -rd tile_gds=$(TILE_GDS) \
 		-rd out=$@ > $(TOP_BUILD)/logs/6_gds.log 2>&1
+
+# HAND-OFF VIEWS
+# As for the tile: one session a corner.
+TOP_VIEWS := $(TOP_BUILD)/views
+$(eval $(call top_stamp,views,$(TOP_BUILD)/6_final.odb $(TOP_COMMON) $(TILE_LIB_SLOW) $(TILE_VIEWS)/trg_tile_typical.lib $(TILE_LIB_FAST) flow/top/views.tcl))
+
+top-views: $(TOP_VIEWS)/trg_top.lef
+
+$(TOP_VIEWS)/trg_top.lef: $(TOP_BUILD)/views.inputs
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow typical fast; do \
+		$(TOP_ENV) TOP_VIEW_CORNER=$$corner TOP_VIEW_DIR=$(TOP_VIEWS) TILE_VIEW_DIR=$(TILE_VIEWS) \
+			openroad -exit -no_init -threads $(TOP_THREADS) \
+			-log $(TOP_BUILD)/logs/7_views_$$corner.log flow/top/views.tcl || exit 1; \
+	done
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed database.

@@ -10,35 +10,179 @@ read_constraints constraints/trg_top.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the ring registers, so their pins come off the clock here and
-# join the register tree after it is built.
+# SRAM AND TILE CLOCK PINS
+# The tree builder would put the SRAMs and tiles on a macro tree of its own,
+# balanced against the registers without the tiles' own insertion (run
+# top-4: the tiles' egress paths missed by about that insertion). Their pins
+# come off the clock here: the SRAMs join the register tree after it is
+# built, and the tiles get a branch of their own, balanced against it below.
 set srams [instances_by_stream fakeram_256x128]
-dict for {stream sram} $srams {
-    set pin [$sram findITerm clk]
+set tiles [instances_by_stream trg_tile]
+foreach inst [concat [dict values $srams] [dict values $tiles]] {
+    set pin [$inst findITerm clk]
     if {[[$pin getNet] getName] ne "clk"} {
-        error "[$sram getName] is clocked by [[$pin getNet] getName], not clk"
+        error "[$inst getName] is clocked by [[$pin getNet] getName], not clk"
     }
     $pin disconnect
 }
 
 # CLOCK TREES
-# clk reaches the tile clock pins and the top's registers. The tiles' own
-# insertion delay comes from the max and min clock tree paths of their timing
-# views. ro_clk gets its own small tree from the east edge.
+# clk reaches the top's registers and clock gates. ro_clk gets its own small
+# tree from the east edge.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+proc clock_arrival {iterm} {
+    get_property [get_pins [string map {\\ {}} [$iterm getName]]] arrival_max_rise
+}
+
+# TILE CLOCK BRANCH
+# An H-tree of its own from the clock port to the eight tile clock pins,
+# which stand in one column on the tiles' east edge at equal pitch: a buffer
+# by the port, a root level with the pins' middle, then halves, quarters and
+# one buffer beside each pin, so that every path has the same length.
+set db [ord::get_db]
+set clk_net [$block findNet clk]
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set branch_cells {}
+
+proc branch_buffer {name x y in_net} {
+    set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set out [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $out
+    lappend ::branch_cells $inst
+    return $out
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set pin_ys {}
+set pin_x 0
+dict for {stream tile} $tiles {
+    lassign [pin_centre [$tile findITerm clk]] pin_x y
+    lappend pin_ys $y
+}
+set branch_x [expr {$pin_x + 1.5}]
+set port_y [ord::dbu_to_microns [expr {([[[$block findBTerm clk] getBBox] yMin] + [[[$block findBTerm clk] getBBox] yMax]) / 2}]]
+
+set port_net [branch_buffer clk_tiles_port 2.0 $port_y $clk_net]
+set level [list [list [branch_buffer clk_tiles_root $branch_x [mean $pin_ys] $port_net] $pin_ys]]
+foreach depth {half quarter leaf} {
+    set next {}
+    set i 0
+    foreach node $level {
+        lassign $node net ys
+        set n [llength $ys]
+        foreach part [list [lrange $ys 0 [expr {$n / 2 - 1}]] [lrange $ys [expr {$n / 2}] end]] {
+            lappend next [list [branch_buffer clk_tiles_${depth}_$i $branch_x [mean $part] $net] $part]
+            incr i
+        }
+    }
+    set level $next
+}
+foreach node $level stream [dict keys $tiles] {
+    [[dict get $tiles $stream] findITerm clk] connect [lindex $node 0]
+}
+puts "tile clock branch: [llength $branch_cells] buffers at x $branch_x um"
+
+# BALANCE
+# The tiles' registers see their pin's arrival plus the insertion of the
+# tile's own tree, the middle of the minimum and maximum clock tree paths of
+# its slow view. The top's registers are brought level with them by a chain
+# of buffers ahead of the top's tree, or the branch by one ahead of the
+# tiles, whichever is early.
+set insertion [tile_insertion $::env(TILE_LIB_SLOW)]
+set insertion_fast [tile_insertion $::env(TILE_LIB_FAST)]
+
+proc top_register_arrival {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    mean $arrivals
+}
+proc tile_register_arrival {} {
+    set arrivals {}
+    dict for {stream tile} $::tiles {
+        lappend arrivals [clock_arrival [$tile findITerm clk]]
+    }
+    expr {[mean $arrivals] + $::insertion}
+}
+
+set top_head $clk_net
+set added 0
+for {set i 0} {$i < 30} {incr i} {
+    estimate_parasitics -placement
+    set top [top_register_arrival]
+    set tile [tile_register_arrival]
+    puts [format "balance %d: top registers %.1f ps, tile registers %.1f ps (pin + %.1f)" $i $top $tile $insertion]
+    if {abs($top - $tile) < 10.0} break
+    if {$top < $tile} {
+        # Ahead of the top's tree: every load of the port net but the branch.
+        set loads {}
+        foreach iterm [$top_head getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clk_tiles_port"} {
+                lappend loads $iterm
+            }
+        }
+        set inst [odb::dbInst_create $block $buffer_master clk_top_delay_$i]
+        $inst setLocation [ord::microns_to_dbu 2.0] [ord::microns_to_dbu [expr {$port_y - 2.16 * ($i + 1)}]]
+        $inst setPlacementStatus PLACED
+        set out [odb::dbNet_create $block clk_top_delay_${i}_net]
+        $out setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        [$inst findITerm A] connect $top_head
+        [$inst findITerm Y] connect $out
+        lappend branch_cells $inst
+    } else {
+        # Ahead of the branch root.
+        set root_in [[[$block findInst clk_tiles_root] findITerm A] getNet]
+        set inst [odb::dbInst_create $block $buffer_master clk_tiles_delay_$i]
+        $inst setLocation [ord::microns_to_dbu 2.0] [ord::microns_to_dbu [expr {$port_y + 2.16 * ($i + 1)}]]
+        $inst setPlacementStatus PLACED
+        set out [odb::dbNet_create $block clk_tiles_delay_${i}_net]
+        $out setSigType CLOCK
+        set root_a [[$block findInst clk_tiles_root] findITerm A]
+        $root_a disconnect
+        $root_a connect $out
+        [$inst findITerm A] connect $root_in
+        [$inst findITerm Y] connect $out
+        lappend branch_cells $inst
+    }
+    incr added
+}
+puts "balance: $added buffers added"
+detailed_placement
+estimate_parasitics -placement
+puts [format "balanced at SS: top registers %.1f ps, tile registers %.1f ps" [top_register_arrival] [tile_register_arrival]]
+set fast_top {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    lappend fast_top [get_property $pin arrival_min_rise]
+}
+set fast_tile {}
+dict for {stream tile} $tiles {
+    lappend fast_tile [get_property [get_pins [string map {\\ {}} [[$tile findITerm clk] getName]]] arrival_min_rise]
+}
+puts [format "balanced at FF: top registers %.1f ps, tile registers %.1f ps (pin + %.1f)" \
+    [mean $fast_top] [expr {[mean $fast_tile] + $insertion_fast}] $insertion_fast]
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM clock pin goes on the first net up the tree from its ring
 # registers that arrives at least 60 ps ahead of the earliest of them. The
 # SRAM inputs then meet their 50 ps hold without delay cells.
-proc clock_arrival {iterm} {
-    get_property [get_pins [string map {\\ {}} [$iterm getName]]] arrival_max_rise
-}
 
 proc driving_flop {iterm} {
     set net [$iterm getNet]
@@ -88,27 +232,38 @@ dict for {stream sram} $srams {
         }
     }
 
-    # Up the tree through buffers, never onto a gated net.
+    # Up the tree through buffers and gates to the root, then back down to
+    # the first net above every clock gate on the way: the SRAM clock is
+    # never gated.
+    set path {}
     set net [[$start findITerm CLK] getNet]
-    set chosen ""
-    while {$chosen eq ""} {
+    while {1} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             }
         }
-        if {$driver eq ""} {
-            set chosen $net
-            break
-        }
+        lappend path [list $net $driver]
+        if {$driver eq ""} break
         set master [[[$driver getInst] getMaster] getName]
-        if {![string match ICG* $master] && $earliest - [clock_arrival $driver] >= $sram_lead} {
-            set chosen $net
-            break
-        }
         set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
         set net [[[$driver getInst] findITerm $input] getNet]
+    }
+    set first 0
+    for {set i 0} {$i < [llength $path]} {incr i} {
+        set driver [lindex $path $i 1]
+        if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set first [expr {$i + 1}]
+        }
+    }
+    set chosen ""
+    for {set i $first} {$i < [llength $path]} {incr i} {
+        lassign [lindex $path $i] net driver
+        if {$driver eq "" || $earliest - [clock_arrival $driver] >= $sram_lead} {
+            set chosen $net
+            break
+        }
     }
     [$sram findITerm clk] connect $chosen
     estimate_parasitics -placement
@@ -123,8 +278,11 @@ set ::clock_tree_built 1
 read_constraints constraints/trg_top.sdc
 estimate_parasitics -placement
 report_stage "clock tree"
+file mkdir $::env(TOP_BUILD)/reports
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $::env(TOP_BUILD)/reports/4_cts_tree_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $::env(TOP_BUILD)/reports/4_cts_tree_hold.rpt
 
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 30
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
@@ -136,7 +294,6 @@ check_supplies
 report_stage "after the tree"
 report_clock_skew -digits 1
 
-file mkdir $::env(TOP_BUILD)/reports
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(TOP_BUILD)/reports/4_cts_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $::env(TOP_BUILD)/reports/4_cts_hold.rpt
 

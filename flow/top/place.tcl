@@ -4,6 +4,7 @@ read_db $::env(TOP_BUILD)/2_floorplan.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 read_constraints constraints/trg_top.sdc
+set_tile_latency
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25

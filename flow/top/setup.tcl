@@ -39,3 +39,48 @@ read_liberty -corner slow $::env(TILE_LIB_SLOW)
 read_liberty -corner fast $::env(TILE_LIB_FAST)
 
 set_thread_count $::env(TOP_THREADS)
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# The tile's own insertion: the middle of the minimum and maximum clock tree
+# paths of its view.
+proc tile_insertion {lib} {
+    set f [open $lib]
+    set values {}
+    set type ""
+    foreach line [split [read $f] "\n"] {
+        if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> type]} continue
+        if {$type ne "" && [regexp {values\s*\(\s*"([-0-9.eE]+)"} $line -> value]} {
+            dict lappend values $type $value
+        }
+        if {[regexp {^\s*timing\s*\(} $line]} {
+            set type ""
+        }
+    }
+    close $f
+    if {![dict exists $values min] || ![dict exists $values max]} {
+        error "no clock tree paths in $lib"
+    }
+    expr {([mean [dict get $values min]] + [mean [dict get $values max]]) / 2}
+}
+
+# Before the tree, clocks are ideal while the tiles' views carry their own
+# insertion. The top's registers, clock gates and SRAMs are given that
+# insertion as ideal latency, which is where the tree puts them, so that
+# placement and its repair see the interface paths as they will be.
+proc set_tile_latency {} {
+    set insertion [tile_insertion $::env(TILE_LIB_SLOW)]
+    set pins [all_registers -clock clk -edge_triggered -clock_pins]
+    foreach sram [dict values [instances_by_stream fakeram_256x128]] {
+        lappend pins [get_pins [$sram getName]/clk]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend pins [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+        }
+    }
+    set_clock_latency $insertion $pins
+    puts [format "ideal latency of %.1f ps on %d top clock pins" $insertion [llength $pins]]
+}
