@@ -1516,11 +1516,18 @@ module trg_top_tb;
   // Every comparator looks for a zero in one byte. Bench frames are zero
   // beyond their last valid byte, so a byte judged valid out of turn hits
   // where the specification says it must not.
-  function automatic void configure_windows(int s, int epoch);
+  // With previous_lane set, every word is judged and the byte is lane 7 of
+  // the data word before. On a frame's first word that byte belongs to the
+  // frame before, so it is invalid, and it is zero unless that frame filled
+  // its last word. Each window byte then meets an invalid zero in most frames.
+  function automatic void configure_windows(int s, int epoch, bit previous_lane);
     int byte_index;
     for (int c = 0; c < NUM_CMP; c++) begin
       byte_index = (c + epoch) % 8;
-      set_comparator(s, c, '0, 64'hFF << (8 * byte_index), $urandom_range(23), $urandom_range(1), 1);
+      if (previous_lane)
+        set_comparator(s, c, '0, 64'hFF << (8 * byte_index), 8 * $urandom_range(2) + 7 - byte_index, 1, 1);
+      else
+        set_comparator(s, c, '0, 64'hFF << (8 * byte_index), $urandom_range(23), $urandom_range(1), 1);
     end
     for (int q = 0; q < 4; q++) begin
       set_counter(s, q, 24'h1111 << q);
@@ -1576,13 +1583,13 @@ module trg_top_tb;
 
     for (int s = 0; s < NUM_STREAMS; s++)
       top_write(s, REG_CAP_CFG, cap_cfg_value(0, 0, 0));
-    for (int epoch = 0; epoch < 8; epoch++) begin
+    for (int epoch = 0; epoch < 16; epoch++) begin
       for (int s = 0; s < NUM_STREAMS; s++)
-        configure_windows(s, epoch);
+        configure_windows(s, epoch % 8, epoch >= 8);
       wait_sent();
       for (int s = 0; s < NUM_STREAMS; s++)
         generator[s] = GEN_SHORT;
-      cycles(200);
+      cycles((epoch >= 8) ? 100 : 200);
       for (int s = 0; s < NUM_STREAMS; s++)
         generator[s] = GEN_NONE;
       wait_sent();
