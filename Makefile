@@ -24,10 +24,14 @@ ci:
 	bash .ci/steps
 
 # SIGN-OFF
-signoff-tile: tile-final
-	$(SIGNOFF) run signoff/trg_tile.toml --out build/signoff/trg_tile
+# A miss ends a level's run with FAIL, so the next level and the own checks
+# still run; the verdicts are in each run's report.json.
+signoff-tile: tile-final tile-views
+	-$(SIGNOFF) run signoff/trg_tile.toml --out build/signoff/trg_tile
 
-signoff-top: top-final signoff-tile
-	$(SIGNOFF) run signoff/trg_top.toml --out build/signoff/trg_top
+signoff-top: top-final top-views signoff-tile
+	-$(SIGNOFF) run signoff/trg_top.toml --out build/signoff/trg_top
 
-signoff: signoff-tile signoff-top own-checks
+signoff: signoff-tile signoff-top own-checks ir-maps-tile ir-maps-top
+	@jq -r '"\(.name): SIGNOFF \(.verdict)"' build/signoff/trg_tile/report.json build/signoff/trg_top/report.json
+	@jq -e -s 'all(.verdict == "PASS")' build/signoff/trg_tile/report.json build/signoff/trg_top/report.json > /dev/null

@@ -78,10 +78,14 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.inputs
 # CLOCK TREES
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(eval $(call top_stamp,cts,$(TOP_BUILD)/3_place.odb $(TOP_COMMON) flow/top/cts.tcl))
+$(eval $(call top_stamp,cts_tree,$(TOP_BUILD)/3_place.odb $(TOP_COMMON) flow/top/cts.tcl))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/4_1_cts_tree.odb $(TOP_COMMON) flow/top/cts_repair.tcl))
+
+$(TOP_BUILD)/4_1_cts_tree.odb: $(TOP_BUILD)/cts_tree.inputs
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_tree.log flow/top/cts.tcl
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/top/cts.tcl
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/top/cts_repair.tcl
 
 # ROUTING
 top-route: $(TOP_BUILD)/5_route.odb

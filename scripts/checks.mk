@@ -135,3 +135,9 @@ IR_TILE_RUN ?= build/signoff/trg_tile
 ir-maps-tile:
 	python3 scripts/ir_map.py $(IR_TILE_RUN)/ir/VDD.voltage.csv runs/tile_ir_vdd.png --limit-pct 0.5
 	python3 scripts/ir_map.py $(IR_TILE_RUN)/ir/VSS.voltage.csv runs/tile_ir_vss.png --ground --limit-pct 0.5
+
+IR_TOP_RUN ?= build/signoff/trg_top
+
+ir-maps-top:
+	python3 scripts/ir_map.py $(IR_TOP_RUN)/ir/VDD.voltage.csv runs/top_ir_vdd.png --limit-pct 1.9
+	python3 scripts/ir_map.py $(IR_TOP_RUN)/ir/VSS.voltage.csv runs/top_ir_vss.png --ground --limit-pct 1.9

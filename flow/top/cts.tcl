@@ -38,6 +38,108 @@ proc clock_arrival {iterm} {
     get_property [get_pins [string map {\\ {}} [$iterm getName]]] arrival_max_rise
 }
 
+# GATED BRANCHES
+# The tree builder puts the clock gates on a tree of their own and left the
+# gated registers about 60 ps ahead of the free ones, with the gates' enable
+# paths 200 ps short. Buffers ahead of the gates' tree bring the two means
+# level.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc clock_path {iterm} {
+    set path {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [clock_driver $net]
+        lappend path [list $net $driver]
+        if {$driver eq ""} break
+        set master [[[$driver getInst] getMaster] getName]
+        set net [[[$driver getInst] findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+    }
+    return $path
+}
+
+proc is_gated {path} {
+    foreach step $path {
+        set driver [lindex $step 1]
+        if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc register_means {} {
+    set gated {}
+    set free {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[is_gated [clock_path [sta::sta_to_db_pin $pin]]]} {
+            lappend gated $arrival
+        } else {
+            lappend free $arrival
+        }
+    }
+    list [mean $gated] [mean $free] [llength $gated] [llength $free]
+}
+
+# The gates' tree root: the first buffer below the net that a gate's path and
+# a free register's path share.
+set gate_path {}
+set free_path {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$gate_path eq "" && [string match ICG* $master]} {
+        set path [clock_path [$inst findITerm CLK]]
+        if {[[lindex $path end 0] getName] eq "clk"} {
+            set gate_path $path
+        }
+    }
+}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set path [clock_path [sta::sta_to_db_pin $pin]]
+    if {![is_gated $path]} {
+        set free_path $path
+        break
+    }
+}
+set free_nets [lmap step $free_path {[lindex $step 0] getName}]
+set gate_root ""
+foreach step $gate_path {
+    lassign $step net driver
+    if {[[lindex $step 0] getName] in $free_nets} break
+    set gate_root $driver
+}
+if {$gate_root eq ""} {
+    error "no root of the clock gates' tree found"
+}
+set gate_root [$gate_root getInst]
+puts "clock gates' tree root: [$gate_root getName]"
+
+for {set i 0} {$i < 20} {incr i} {
+    estimate_parasitics -placement
+    lassign [register_means] gated free gated_count free_count
+    puts [format "gated %d: %d gated registers %.1f ps, %d free %.1f ps" $i $gated_count $gated $free_count $free]
+    if {$free - $gated < 10.0} break
+    set root_input [$gate_root findITerm A]
+    set net [$root_input getNet]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clk_gates_delay_$i]
+    $inst setLocation {*}[$gate_root getLocation]
+    $inst setPlacementStatus PLACED
+    set out [odb::dbNet_create $block clk_gates_delay_${i}_net]
+    $out setSigType CLOCK
+    $root_input disconnect
+    $root_input connect $out
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+}
+
 # TILE CLOCK BRANCH
 # An H-tree of its own from the clock port to the eight tile clock pins,
 # which stand in one column on the tiles' east edge at equal pitch: a buffer
@@ -257,17 +359,45 @@ dict for {stream sram} $srams {
             set first [expr {$i + 1}]
         }
     }
+    # A buffer of its own drives each SRAM clock from beside the chosen net's
+    # driver, so the long wire to the SRAM loads no tree net (hung directly
+    # on the tree, the SRAMs slowed whole branches by 200 ps). The lead is
+    # measured with the buffer on each candidate in turn.
+    set pin [$sram findITerm clk]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_$stream]
+    set out [odb::dbNet_create $block sram_clock_${stream}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm Y] connect $out
+    $pin connect $out
+    set input [$buffer findITerm A]
     set chosen ""
+    set best -inf
     for {set i $first} {$i < [llength $path]} {incr i} {
         lassign [lindex $path $i] net driver
-        if {$driver eq "" || $earliest - [clock_arrival $driver] >= $sram_lead} {
-            set chosen $net
-            break
+        if {$driver eq ""} {
+            set box [[$block findBTerm clk] getBBox]
+            set location [list [$box xMin] [$box yMin]]
+        } else {
+            set location [[$driver getInst] getLocation]
         }
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        $input connect $net
+        estimate_parasitics -placement
+        set lead [expr {$earliest - [clock_arrival $pin]}]
+        $input disconnect
+        if {$lead > $best} {
+            set best $lead
+            set chosen [list $net $location]
+        }
+        if {$lead >= $sram_lead} break
     }
-    [$sram findITerm clk] connect $chosen
+    lassign $chosen net location
+    $buffer setLocation {*}$location
+    $input connect $net
     estimate_parasitics -placement
-    set lead [expr {$earliest - [clock_arrival [$sram findITerm clk]]}]
+    set lead [expr {$earliest - [clock_arrival $pin]}]
+    set chosen $net
     puts [format "stream %d SRAM clock on %s, %.0f ps ahead of its ring registers" $stream [$chosen getName] $lead]
 }
 
@@ -278,23 +408,7 @@ set ::clock_tree_built 1
 read_constraints constraints/trg_top.sdc
 estimate_parasitics -placement
 report_stage "clock tree"
+write_db $::env(TOP_BUILD)/4_1_cts_tree.odb
 file mkdir $::env(TOP_BUILD)/reports
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $::env(TOP_BUILD)/reports/4_cts_tree_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $::env(TOP_BUILD)/reports/4_cts_tree_hold.rpt
-
-repair_timing -setup -repair_tns 30
-repair_timing -hold -hold_margin 10
-detailed_placement
-check_placement -verbose
-global_connect
-
-estimate_parasitics -placement
-check_constrained
-check_supplies
-report_stage "after the tree"
-report_clock_skew -digits 1
-
-report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $::env(TOP_BUILD)/reports/4_cts_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $::env(TOP_BUILD)/reports/4_cts_hold.rpt
-
-write_db $::env(TOP_BUILD)/4_cts.odb

@@ -6,6 +6,7 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints constraints/trg_top.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 file mkdir $::env(TOP_BUILD)/reports
@@ -18,7 +19,7 @@ report_stage "global route"
 
 # REPAIR
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 20
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
