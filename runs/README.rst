@@ -82,6 +82,24 @@ utilization over the core.
      - n/a
      - 528,134 in the first iteration
      - n/a
+   * - ``tile-6``
+     - tile, ECO
+     - ECO detailed route, stopped in guide set-up
+     - +53.3 before the ECO
+     - 0
+     - -2.2 before the ECO
+     - n/a
+     - n/a
+     - 8 cells added
+   * - ``tile-8``
+     - tile rebuilt, 152.5 x 61.0 um
+     - routed, whole sign-off
+     - +8.4 at SS
+     - 0
+     - +3.7 at FF
+     - 0
+     - 0 at sign-off (router: 2 in its last iteration)
+     - 4,627 um2, 50.9%
    * - ``top-1``
      - top, stand-in tile views
      - placement
@@ -122,6 +140,16 @@ utilization over the core.
      - n/a
      - 40,887 cells, 75%
 
+   * - ``top-5``
+     - top, views of ``tile-4``
+     - clock tree, hold repaired
+     - -216.2 (clock gate enables)
+     - -67,486
+     - -8.9
+     - n/a
+     - n/a
+     - 93,699 um2 with macros, 76%, 49,698 cells
+
 Records
 -------
 
@@ -130,10 +158,14 @@ Records
 * ``tile-3.rst``: tile detailed route and final database
 * ``tile-4.rst``: sign-off of the routed tile, in parts
 * ``tile-5.rst``: first ECO run on the routed tile, stopped
+* ``tile-6.rst``: second ECO run, routing only the touched nets, stopped
+* ``tile-7.rst``: the delay line kept as registers, for the rtl check
+* ``tile-8.rst``: the rebuilt tile and its whole sign-off
 * ``top-1.rst``: first top placement
 * ``top-2.rst``: top placed on the measured tile
 * ``top-3.rst``: top clock tree on views without a tile tree
 * ``top-4.rst``: top clock tree on views of the tile's tree
+* ``top-5.rst``: top placement and tree balanced against the tiles' insertion
 * ``bench-1.rst``: the top bench finds the timestamp one cycle early
 * ``bench-2.rst``: three more top runs for the surviving mutants
 * ``checks-1.rst``: own checks on the netlists that exist

@@ -26,4 +26,4 @@ which the check reports as a note. The netlist has 26,080 cells and
 3,777.4 um2 against 26,140 and 3,774.8 um2 before.
 
 The tile was rebuilt from synthesis with the flag and with the margins of
-``tile-6`` at global route. Its results are in the table of runs.
+``tile-6`` at global route (``tile-8``).

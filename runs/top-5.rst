@@ -58,3 +58,32 @@ After the tree      setup (SS)     hold (FF)
 first attempt       -323.0 ps      -264.1 ps
 SRAM buffers        -216.2 ps      -160.4 ps
 ==================  =============  ============
+
+Hold repair
+-----------
+
+Hold repair on the tree database first stopped at its buffer limit::
+
+    [INFO RSZ-0046] Found 7801 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 11011 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Grouped by start and end, the misses at the tree were the 616 stream inputs
+(st_* into ``u_ingress``, -115 to -127 ps, their registers clocked about
+100 ps after the mean arrival that the port budgets count from) and the ring
+inputs of the SRAMs of streams 6 and 7 (up to -160 ps). The repair now runs
+as a stage of its own (``flow/top/cts_repair.tcl``) with the kit's hold
+buffers allowed and a limit of 40%::
+
+    [INFO RSZ-0046] Found 7776 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 8905 hold buffers.
+    AFTER THE TREE
+    worst slack max -216.2
+    tns max -67486.0
+    worst slack min -8.9
+    cells 49698, SLVT 4.7%
+
+The 8,905 buffers are a fifth of the top's cells. A tree that clocks the
+stream input registers at the mean arrival would remove most of them; it was
+not built in this pass.

@@ -1,0 +1,18 @@
+name,figure,value
+trg_tile,bench_cycles,4218
+trg_tile,bench_latency_cycles,6
+trg_tile,bench_virus_end_ns,2801
+trg_tile,bench_virus_start_ns,131
+trg_tile,bench_words_per_cycle,1
+trg_tile,cell_area_um2,4626.82
+trg_tile,core_area_um2,9088.82
+trg_tile,die_area_um2,9305.31
+trg_tile,excepted_endpoints,0
+trg_tile,exceptions,2
+trg_tile,hold_slack_ns,0.003743
+trg_tile,period_ns,0.889
+trg_tile,power_mw,14.4806
+trg_tile,setup_slack_ns,0.008353
+trg_tile,synth_cells,26080
+trg_tile,timed_endpoints,23356
+trg_tile,wire_length_um,257856
