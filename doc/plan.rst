@@ -738,16 +738,16 @@ Budgets
    * - throughput
      - 8 words per cycle, 576 Gb/s
    * - cells
-     - tile 26,140 at synthesis and 27,923 routed (estimate 26,500); top
-       37,246 at synthesis (estimate 17,000)
+     - tile 26,080 at synthesis and 28,384 routed (estimate 26,500); top
+       37,246 at synthesis (estimate 17,000), 49,698 after its hold repair
    * - SLVT share
      - at most 28% of cells
    * - tile outline
-     - 152.5 x 61.0 um, 2.5:1, 50.8% routed, routes M1 to M6 (estimate
-       140.4 x 56.16 um)
+     - 152.5 x 61.0 um (9,305 um2), 2.5:1, 50.9% routed, routes M1 to M6
+       (estimate 140.4 x 56.16 um)
    * - top die
-     - 225.1 x 550.8 um, channels 8.1 to 9.9 um, routes M1 to M7, power M8
-       and M9 (estimate 213.84 x 523.6 um)
+     - 225.1 x 550.8 um (123,970 um2), channels 8.1 to 9.9 um, routes M1 to
+       M7, power M8 and M9 (estimate 213.84 x 523.6 um)
    * - static IR at virus power
      - tile 0.5%, top 1.9%, 2.4% in all (3% at 1.25 times virus power)
    * - SRAM power for IR
@@ -756,8 +756,18 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At freeze the tile outline is set from the
-synthesized area with its measured growth and joins the limits, and every
-figure marked as an estimate in this plan is replaced by the figure of the
-run that measures it. Later changes to the architecture go through the same
-review as this plan.
+The RTL is frozen at the commit that gates the top's response slots on any
+command ("Top: response slots and drop counter gated on any command"), the
+last change that the layout runs called for. The tile's RTL has not changed
+since its first synthesis; its netlist changed once more, by a synthesis
+setting that keeps the delay line as registers (run ``tile-7``). Coverage of
+both benches runs in CI against 90% of lines and branches.
+
+The frozen outlines are the tile at 152.5 x 61.0 um (9,305 um2, 50.9% routed
+utilization against the 52% target, run ``tile-8``) and the top die at
+225.1 x 550.8 um (123,970 um2, run ``top-5``). Every figure marked as an
+estimate above is now given beside the figure that the named run measured.
+
+A later change to the RTL needs a reason from a report, a review finding or a
+failing test, named in its commit. Changes to the architecture go through the
+same review as this plan.

@@ -168,4 +168,6 @@ Records
 * ``top-5.rst``: top placement and tree balanced against the tiles' insertion
 * ``bench-1.rst``: the top bench finds the timestamp one cycle early
 * ``bench-2.rst``: three more top runs for the surviving mutants
+* ``bench-3.rst``: top bench bookkeeping, and one more mutant caught
 * ``checks-1.rst``: own checks on the netlists that exist
+* ``checks-2.rst``: own checks on the final tile

@@ -19,67 +19,66 @@ The tile's own placement is in `runs/tile_place.png`.
 
 ## Status
 
-The design is **not signed off**. RTL, benches, constraints and both flows
-are complete at full size. The tile is routed and has been through the
-function checks (in CI) and the layout, timing, logic and deck checks, run in
-parts (`runs/tile-4.rst`): all pass but slack (hold -2.2 ps at FF on three
-scan inputs), electrical (39 slew misses) and rtl (register pairing). The
-project checks (goals, faults, record, rebuilt, levels) have not been run in
-a whole `signoff run`, and `runs/signoff.csv` is not recorded yet. The top is placed; its clock tree is not closed and it is
-not routed, so it has had only its function checks and the early run. Figures
-come from the runs named in the table, recorded at the commit that adds this
-version of the file.
+The tile is **signed off**: a whole `signoff run` of the rebuilt tile ends
+`SIGNOFF PASS trg_tile` (run `tile-8`, `runs/reports/tile_signoff.txt`, figures
+in `runs/signoff.csv`). The top is **not signed off**. It is placed, its clock
+tree is built and balanced against the tiles' insertion and its hold is
+repaired (run `top-5`), but its clock gate enables miss setup by up to 216 ps
+and its routing, GDS and sign-off run are not finished at this commit. RTL
+freeze is declared in `doc/plan.rst`. Figures come from the runs named in the
+table, recorded at the commit that adds this version of the file.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile at sign-off: setup +55.1 ps, hold -2.2 ps (3 endpoints); top: WNS -14.9 ps at placement, -290 ps after its first clock tree | `tile-4`, `top-2`, `top-4` |
-| Readout clock 1.6 ns, asynchronous; scan shift 100 MHz | constrained in both modes; tile shift setup +6.75 ns | `tile-4`, `top-2` |
-| Tile I/O budgets 400 ps in, 355 ps out | in the tile's sign-off configuration; port skew 8 ps, within 30 ps | `tile-4` |
-| Tile latency at most 7 cycles | 6 | tile bench `+test=workload` |
+| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile at sign-off: setup +8.4 ps, hold +3.7 ps; top after its tree: setup -216.2 ps (clock gate enables), hold -8.9 ps | `tile-8`, `top-5` |
+| Readout clock 1.6 ns, asynchronous; scan shift 100 MHz | constrained in both modes, met in the tile's sign-off | `tile-8` |
+| Tile I/O budgets 400 ps in, 355 ps out | in the tile's sign-off configuration, met; port skew within 30 ps | `tile-8` |
+| Tile latency at most 7 cycles | 6 | `tile-8` bench |
 | Throughput 8 words per cycle (576 Gb/s) | 8.000 | top bench `+test=workload` |
-| Comparators 12 to 16, tile about 26,000 cells | 14; 26,140 cells at synthesis, 27,923 placed and routed | `tile-4` |
-| Top about 13,000 cells | 37,246 at synthesis (2.9 times), 38,622 placed | `top-2` |
-| Tile outline 2.5:1, 52% utilization, M1 to M6 | 152.5 x 61.0 um, 50.8% routed, no wire above M6 | `tile-4` |
-| Top: tiles west, channels at most 10 um, M1 to M7, M8 and M9 power | die 225.1 x 550.8 um, channels 8.1 to 9.9 um | `top-2` |
-| SLVT at most 28% of cells | tile 6.5%, top 4.5% | `checks-1`, `top-2` |
-| Static IR at most 3% at 1.25 x virus power: tile 0.5%, top 1.9% at virus power | tile 0.437% VDD, 0.314% VSS at sign-off; top not measured (grid estimate 1.07%) | `tile-4`, `top-1` |
-| Virus power above the workload's | tile 8.70 mW against 5.26 mW (synthesized netlist, TT, no wires); virus on the routed tile 14.36 mW | `checks-1`, `tile-4` |
-| DRC and LVS | tile clean | `tile-4` |
-| Scan, four-state reset | tile chains of 1,429 to 1,430 flops shift through; no control output unknown after reset at either level | `checks-1` |
-| Benches: coverage 90%, mutants 26/30 and 14/20 | tile 100% lines and branches, mutants 30/30 and 19/20; top coverage passes, mutants 27/30 and 20/20 | `bench-2` |
+| Comparators 12 to 16, tile about 26,000 cells | 14; 26,080 cells at synthesis, 28,384 routed | `tile-8` |
+| Top about 13,000 cells | 37,246 at synthesis (2.9 times), 38,622 placed, 49,698 after 8,905 hold buffers | `top-5` |
+| Tile outline 2.5:1, 52% utilization, M1 to M6 | 152.5 x 61.0 um (9,305 um2), 51.3% routed, no wire above M6 | `tile-8`, `checks-2` |
+| Top: tiles west, channels at most 10 um, M1 to M7, M8 and M9 power | die 225.1 x 550.8 um (123,970 um2), channels 8.1 to 9.9 um | `top-5` |
+| SLVT at most 28% of cells | tile 5.8%, top 4.7% | `checks-2`, `top-5` |
+| Static IR at most 3% at 1.25 x virus power: tile 0.5%, top 1.9% at virus power | tile passes at sign-off (0.369% VDD, 0.335% VSS in the maps); top not measured (grid estimate 1.07%) | `tile-8`, `top-1` |
+| Virus power above the workload's | tile virus 14.48 mW at sign-off; report on the final tile in `checks-2` | `tile-8`, `checks-2` |
+| DRC and LVS | tile clean | `tile-8` |
+| Scan, four-state reset | tile's final netlist: chains of 1,429 to 1,430 flops shift through, no control output unknown after reset | `checks-2` |
+| Benches: coverage 90%, mutants 26/30 and 14/20 | tile 100% lines and branches, mutants pass; top coverage passes, mutants 27/30 and 20/20 | `tile-8`, `bench-3` |
+
+![Tile IR drop on VDD](runs/tile_ir_vdd.png)
 
 Closed:
 
 * Interface specification, plan and review table (`doc/`), DR-1 to DR-17.
 * Full RTL of both levels, one module per file; reference models; both
-  benches pass every run; the top bench found and closed one RTL bug
-  (`runs/bench-1.rst`), and three more runs raised the top's mutant score from
-  19 to 27 of 30 (`runs/bench-2.rst`).
+  benches pass every run. RTL freeze declared (`doc/plan.rst`).
+* The tile: routed, DRC and LVS clean, IR within its share, and signed off in
+  a whole run (`runs/tile-8.rst`). The rtl check's register pairing was
+  mended by keeping the delay line as registers in synthesis
+  (`runs/tile-7.rst`).
+* The tile's own checks on its final netlist: four-state reset, scan shift,
+  SLVT share, utilization, IR maps (`runs/checks-2.rst`).
 * Constraints by mode (`func`, `shift`) for both levels; early sign-off of the
-  placed tile and of the synthesized top passes.
-* The tile routed with no router violation, DRC and LVS clean, IR within its
-  share, IR maps in `runs/`.
-* Own checks with their failing inputs: four-state reset simulation, scan
-  shift, SLVT share, utilization, power report, flat timing, floorplan check.
+  placed tile and of the synthesized top passes in CI.
+* Both levels' stages are remade by the content of their inputs.
 
 Open (each in `signoff/pending` where sign-off or an own check reports it):
 
-* Tile hold (-2.2 ps), slew (39 pins) and the rtl check. The ECO stage
-  `flow/tile/eco.tcl` repairs the first two but its detailed route failed in
-  its first run (`runs/tile-5.rst`).
-* The top's stages are remade by file dates, not by the content of their
-  inputs as the tile's are.
-* The top's clock tree does not yet allow for the tile's 300 ps insertion
-  (-290 ps, `top-4`), and the BIST interlock path crosses the die in one cycle
-  (-14.9 ps at placement). The top is not routed; its GDS, IR, flat timing
-  and full sign-off are not run, and the flow writes no LEF or Liberty of the
-  top yet.
-* The top bench's `+test=sequencers` fails with `+seed=7`, a seed outside the
-  committed runs: a response that the model had marked as possibly dropped is
-  never settled, so a later equal response is matched to it. The RTL put the
-  response on the port; the bench's bookkeeping is at fault.
+* The top's clock gates sit on a tree of their own; a gate can be 200 ps
+  ahead of the register that launches its enable, and the capture, miss,
+  drop, configuration and cross-trigger gates miss setup by up to 216 ps
+  (`runs/top-5.rst`).
+* The top's stream input registers clock about 100 ps after the mean arrival
+  that the port budgets count from, which cost 8,905 hold buffers.
+* The top's routing, GDS, IR, flat timing, scan shift, four-state check on
+  final netlists and whole sign-off run are not finished at this commit.
+* The top's power report runs a gate-level simulation of eight tiles (about
+  220,000 cells) for hours, and has not run on final netlists.
+* The tile ECO stage (`flow/tile/eco.tcl`) is not needed by the rebuilt tile;
+  its routing of touched nets alone failed twice (`runs/tile-5.rst`,
+  `runs/tile-6.rst`).
 * The tile's single reset register drives every flop and gate enable.
-* RTL freeze has not been declared.
 
 ## Tools
 
@@ -94,9 +93,9 @@ OpenROAD-flow-scripts.
 | Command | Does |
 |---|---|
 | `make ci` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants of both levels, the own checks on their bad inputs, the tile through global placement with its floorplan check and early sign-off, and the top's synthesis with its early sign-off |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on the tile and the top, and the own checks |
-| `make views` | hand-off views: the tile's GDS, LEF, Liberty per corner, netlist, SPEF and SDC, and the top's GDS, DEF and netlist |
-| `make tile-place`, `tile-route`, `tile-eco`, `top-place` ... | one stage; a tile stage is redone when the content of its inputs changes |
+| `make -k signoff` | every level from a clean checkout to GDS, then `signoff run` on the tile and the top, the own checks and the IR maps; fails unless both levels pass |
+| `make views` | hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make tile-place`, `tile-route`, `top-place`, `top-route` ... | one stage; a stage is redone when the content of its inputs changes |
 
 `build/` holds every result and is not committed.
 
