@@ -52,3 +52,6 @@ Setup lost 47 ps against ``tile-4``, where repair at global route had
 +55 ps to start from; this run started at -55.6 ps and repair stopped at the
 first positive slack. The new tile's clock tree paths are 149.5 to 229.7 ps
 at SS (146.6 to 228.0 before), so the top's balance stands.
+
+The routed tile's metal layers are drawn in ``runs/tile_route.png`` (``make
+layout-image-tile``).

@@ -26,7 +26,7 @@ FLAT_CORNERS ?= SS FF
 FLAT_SDC_FUNC ?= constraints/trg_top.sdc
 FLAT_SDC_SHIFT ?= constraints/trg_top.sdc
 
-.PHONY: own-checks fourstate-tile fourstate-top scan-tile scan-top vt-tile vt-top util-tile flat-timing \
+.PHONY: layout-image-tile layout-image-top own-checks fourstate-tile fourstate-top scan-tile scan-top vt-tile vt-top util-tile flat-timing \
 	checks-selftest
 
 own-checks: fourstate-tile fourstate-top scan-tile scan-top vt-tile vt-top util-tile power-report-tile power-report-top flat-timing
@@ -141,3 +141,15 @@ IR_TOP_RUN ?= build/signoff/trg_top
 ir-maps-top:
 	python3 scripts/ir_map.py $(IR_TOP_RUN)/ir/VDD.voltage.csv runs/top_ir_vdd.png --limit-pct 1.9
 	python3 scripts/ir_map.py $(IR_TOP_RUN)/ir/VSS.voltage.csv runs/top_ir_vss.png --ground --limit-pct 1.9
+
+# ROUTED LAYOUT PICTURES
+# Metal layers only, from each level's final GDS.
+LAYOUT_LAYERS := 19/0,20/0,30/0,40/0,50/0,60/0,70/0,80/0,90/0
+
+layout-image-tile:
+	klayout -zz -r scripts/layout_image.py -rd gds=build/tile/6_final.gds -rd out=runs/tile_route.png \
+		-rd width=900 -rd show=$(LAYOUT_LAYERS)
+
+layout-image-top:
+	klayout -zz -r scripts/layout_image.py -rd gds=build/top/6_final.gds -rd out=runs/top_route.png \
+		-rd width=400 -rd show=$(LAYOUT_LAYERS)
