@@ -133,7 +133,7 @@ top-image: $(TOP_BUILD)/3_place.odb flow/top/image.tcl flow/top/image.py
 	mkdir -p $(TOP_BUILD)/reports
 	IMAGE_DB=$(TOP_BUILD)/3_place.odb IMAGE_CELLS=$(TOP_BUILD)/reports/3_place_cells.txt \
 		$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/image.log flow/top/image.tcl
-	klayout -zz -r flow/top/image.py -rd cells=$(TOP_BUILD)/reports/3_place_cells.txt -rd out=$(TOP_BUILD)/reports/3_place.png
+	klayout -zz -r flow/top/image.py -rd cells=$(TOP_BUILD)/reports/3_place_cells.txt -rd out=runs/top_place.png
 
 # CI
 # CI has no routed tile, so the top is synthesized against views of the

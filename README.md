@@ -14,8 +14,8 @@ in-band on the streams.
 
 The top after placement (225.1 x 550.8 um): eight tiles in one column on the
 west, stream registers in the west strip, SRAM columns A and B facing west,
-shared logic in the channels, from run `top-2` in [runs](runs/README.rst).
-The tile's own placement is in `runs/tile_place.png`.
+shared logic in the channels, from run `top-5` in [runs](runs/README.rst).
+The routed tile is in `runs/tile_route.png`.
 
 ## Status
 
