@@ -90,10 +90,17 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs
 # ROUTING
 top-route: $(TOP_BUILD)/5_route.odb
 
-$(eval $(call top_stamp,route,$(TOP_BUILD)/4_cts.odb $(TOP_COMMON) flow/top/route.tcl))
+$(eval $(call top_stamp,global_route,$(TOP_BUILD)/4_cts.odb $(TOP_COMMON) flow/top/route.tcl))
+$(eval $(call top_stamp,route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_COMMON) flow/top/detail_route.tcl))
+
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/global_route.inputs
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_global_route.log flow/top/route.tcl
+
+# Detailed routing takes every core: TOP_ROUTE_THREADS.
+TOP_ROUTE_THREADS := 14
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_route.log flow/top/route.tcl
+	$(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/5_route.log flow/top/detail_route.tcl
 
 # FILL, GDS, NETLIST AND DEF
 TILE_GDS ?= build/tile/6_final.gds

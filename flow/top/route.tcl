@@ -29,10 +29,3 @@ report_stage "repaired at global route"
 global_connect
 check_supplies
 write_db $::env(TOP_BUILD)/5_1_global_route.odb
-
-# DETAILED ROUTE
-detailed_route -output_drc $::env(TOP_BUILD)/reports/5_route_drc.rpt -verbose 1
-check_antennas
-report_design_area
-
-write_db $::env(TOP_BUILD)/5_route.odb
