@@ -166,6 +166,7 @@ Records
 * ``top-3.rst``: top clock tree on views without a tile tree
 * ``top-4.rst``: top clock tree on views of the tile's tree
 * ``top-5.rst``: top placement and tree balanced against the tiles' insertion
+* ``top-6.rst``: top global and detailed routing
 * ``bench-1.rst``: the top bench finds the timestamp one cycle early
 * ``bench-2.rst``: three more top runs for the surviving mutants
 * ``bench-3.rst``: top bench bookkeeping, and one more mutant caught
