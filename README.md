@@ -22,26 +22,27 @@ The routed tile is in `runs/tile_route.png`.
 The tile is **signed off**: a whole `signoff run` of the rebuilt tile ends
 `SIGNOFF PASS trg_tile` (run `tile-8`, `runs/reports/tile_signoff.txt`, figures
 in `runs/signoff.csv`). The top is **not signed off**. It is placed, its clock
-tree is built and balanced against the tiles' insertion and its hold is
-repaired (run `top-5`), but its clock gate enables miss setup by up to 216 ps
-and its routing, GDS and sign-off run are not finished at this commit. RTL
-freeze is declared in `doc/plan.rst`. Figures come from the runs named in the
-table, recorded at the commit that adds this version of the file.
+tree is built and balanced against the tiles' insertion, its hold is repaired
+after the tree, and it is globally routed and repaired with no overflow (runs
+`top-5`, `top-6`); its detailed route had not finished at this commit, so it
+has no GDS and no sign-off run. RTL freeze is declared in `doc/plan.rst`.
+Figures come from the runs named in the table, recorded at the commit that
+adds this version of the file.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile at sign-off: setup +8.4 ps, hold +3.7 ps; top after its tree: setup -216.2 ps (clock gate enables), hold -8.9 ps | `tile-8`, `top-5` |
+| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile at sign-off: setup +8.4 ps, hold +3.7 ps; top at global route, repaired: setup -50.2 ps (clock gate enables and SRAM inputs), hold -63.3 ps (stream inputs) | `tile-8`, `top-6` |
 | Readout clock 1.6 ns, asynchronous; scan shift 100 MHz | constrained in both modes, met in the tile's sign-off | `tile-8` |
 | Tile I/O budgets 400 ps in, 355 ps out | in the tile's sign-off configuration, met; port skew within 30 ps | `tile-8` |
 | Tile latency at most 7 cycles | 6 | `tile-8` bench |
 | Throughput 8 words per cycle (576 Gb/s) | 8.000 | top bench `+test=workload` |
 | Comparators 12 to 16, tile about 26,000 cells | 14; 26,080 cells at synthesis, 28,384 routed | `tile-8` |
-| Top about 13,000 cells | 37,246 at synthesis (2.9 times), 38,622 placed, 49,698 after 8,905 hold buffers | `top-5` |
+| Top about 13,000 cells | 37,246 at synthesis (2.9 times), 38,622 placed, 50,411 at global route with 8,905 hold buffers | `top-6` |
 | Tile outline 2.5:1, 52% utilization, M1 to M6 | 152.5 x 61.0 um (9,305 um2), 51.3% routed, no wire above M6 | `tile-8`, `checks-2` |
 | Top: tiles west, channels at most 10 um, M1 to M7, M8 and M9 power | die 225.1 x 550.8 um (123,970 um2), channels 8.1 to 9.9 um | `top-5` |
-| SLVT at most 28% of cells | tile 5.8%, top 4.7% | `checks-2`, `top-5` |
+| SLVT at most 28% of cells | tile 5.8%, top 5.2% at global route | `checks-2`, `top-6` |
 | Static IR at most 3% at 1.25 x virus power: tile 0.5%, top 1.9% at virus power | tile passes at sign-off (0.369% VDD, 0.335% VSS in the maps); top not measured (grid estimate 1.07%) | `tile-8`, `top-1` |
-| Virus power above the workload's | tile virus 14.48 mW at sign-off; report on the final tile in `checks-2` | `tile-8`, `checks-2` |
+| Virus power above the workload's | tile, final netlist with extracted wires at TT: virus 14.879 mW, workload 9.416 mW; top not run | `checks-2` |
 | DRC and LVS | tile clean | `tile-8` |
 | Scan, four-state reset | tile's final netlist: chains of 1,429 to 1,430 flops shift through, no control output unknown after reset | `checks-2` |
 | Benches: coverage 90%, mutants 26/30 and 14/20 | tile 100% lines and branches, mutants pass; top coverage passes, mutants 27/30 and 20/20 | `tile-8`, `bench-3` |
@@ -65,16 +66,25 @@ Closed:
 
 Open (each in `signoff/pending` where sign-off or an own check reports it):
 
-* The top's clock gates sit on a tree of their own; a gate can be 200 ps
-  ahead of the register that launches its enable, and the capture, miss,
-  drop, configuration and cross-trigger gates miss setup by up to 216 ps
-  (`runs/top-5.rst`).
+* The top's detailed route, GDS, whole sign-off run, IR maps, flat timing,
+  scan shift and four-state check on final netlists. The detailed route runs
+  as its own stage (`make top-route`) from the global-route database, on 14
+  threads, capped at four iterations (`runs/top-6.rst`).
 * The top's stream input registers clock about 100 ps after the mean arrival
-  that the port budgets count from, which cost 8,905 hold buffers.
-* The top's routing, GDS, IR, flat timing, scan shift, four-state check on
-  final netlists and whole sign-off run are not finished at this commit.
-* The top's power report runs a gate-level simulation of eight tiles (about
-  220,000 cells) for hours, and has not run on final netlists.
+  that the port budgets count from. That cost 8,905 hold buffers after the
+  tree, and hold is 63.3 ps short again at global route. A clock branch that
+  reaches the west strip at the mean arrival is the fix.
+* The top's clock gates sit on a tree of their own, and a gate can be 200 ps
+  ahead of the register that launches its enable (`runs/top-5.rst`); repair
+  at global route recovered all but about 50 ps by Vt swaps and sizing.
+* The SRAMs of streams 6 and 7 found no tree net far enough ahead of their
+  ring registers, so their inputs rely on hold buffers.
+* The top's power report simulates eight tiles at gate level (about 220,000
+  cells) for hours, and has not run on final netlists.
+* The top's layout stages ran on the abstract and timing views of `tile-4`.
+  The rebuilt tile of `tile-8` has the same pins, an obstruction 0.07 um
+  shorter at its south edge, and clock tree paths 2 ps longer; the top's
+  final stage and sign-off take the new tile's GDS and views.
 * The tile ECO stage (`flow/tile/eco.tcl`) is not needed by the rebuilt tile;
   its routing of touched nets alone failed twice (`runs/tile-5.rst`,
   `runs/tile-6.rst`).
