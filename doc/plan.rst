@@ -520,6 +520,15 @@ through the channels between tile rows. The top tree allows for each tile's
 own insertion delay, taken from the tile's timing view, so that the tile's
 registers and the top's registers that face them are balanced.
 
+As built (run ``top-5``), the tiles get a branch of their own: an H-tree of
+16 buffers from the port to the eight tile clock pins, which stand at equal
+pitch on the tiles' east edges. Buffers ahead of the slower side bring the
+tiles' registers (pin arrival plus the middle of the tile's clock tree paths)
+level with the mean of the top's registers, 516.4 against 525.5 ps at SS. We
+give each SRAM a clock buffer of its own beside the tree net that it takes,
+because the SRAM's wire hung directly on a tree net slowed the whole branch
+below it.
+
 The SRAM clock pins come off the tree about 60 ps ahead of the ring
 registers. The SRAM input hold is 50 ps in its typical view, which sign-off
 derates by 10% to 55 ps. With 8 ps of hold uncertainty the data must arrive
