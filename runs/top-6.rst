@@ -48,3 +48,11 @@ The first detailed route, inside the same stage on 6 threads, finished 40% of
 its first iteration in 12 minutes and held 18.8 GB; it was stopped. Detailed
 routing is now a stage of its own on the global-route database, on 14
 threads, and stops after its fourth iteration.
+
+At the end of this pass the second detailed route had run 32 minutes on 14
+threads and held 24.5 GB, and its log had not yet reported the end of its
+first iteration. It was stopped with the session, so the top has no routed
+database, GDS or sign-off run from this pass. Next, in order: the detailed
+route (``make top-route``), ``make top-final``, the top's whole
+``signoff run``, then ``make flat-timing fourstate-top scan-top vt-top
+ir-maps-top layout-image-top``.
