@@ -20,7 +20,7 @@ TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_init -threads $(TOP_THREADS)
 # top against it; the layout stages use whichever view is there.
 TOP_COMMON := flow/top/setup.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/pins.tcl constraints/trg_top.sdc $(TILE_LEF)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-early top-ci top-image top-inputs
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views top-early top-ci top-image top-inputs
 
 # As in the tile: a stage runs again when the content of its inputs changes,
 # not their dates. Each stage hashes its inputs into a stamp that is replaced
@@ -96,21 +96,37 @@ $(eval $(call top_stamp,route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_COMMON) fl
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/global_route.inputs
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_global_route.log flow/top/route.tcl
 
-# Detailed routing takes every core: TOP_ROUTE_THREADS.
-TOP_ROUTE_THREADS := 14
+# Detailed routing takes most cores: TOP_ROUTE_THREADS, pinned so that runs
+# repeat; three are left for analysis beside it.
+TOP_ROUTE_THREADS := 12
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/5_route.log flow/top/detail_route.tcl
 
+# ECO
+# Extracts the routed wires, puts delay cells ahead of the last hold misses,
+# and routes the touched nets by the incremental way. Eight threads, so that
+# the sign-off of the routed database can run beside it.
+TOP_ECO_THREADS := 8
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_COMMON) flow/top/eco.tcl))
+
+top-eco: $(TOP_BUILD)/5_2_eco.odb
+
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/eco.inputs
+	$(TOP_ENV) TOP_THREADS=$(TOP_ECO_THREADS) openroad -exit -no_init -threads $(TOP_ECO_THREADS) -log $(TOP_BUILD)/logs/5_2_eco.log flow/top/eco.tcl
+
 # FILL, GDS, NETLIST AND DEF
+# From the ECO's database; TOP_FINAL_FROM=5_route takes the routed one as it
+# came from the router.
 TILE_GDS ?= build/tile/6_final.gds
+TOP_FINAL_FROM ?= 5_2_eco
 
 top-final: $(TOP_BUILD)/6_final.gds
 
-$(eval $(call top_stamp,final,$(TOP_BUILD)/5_route.odb $(TOP_COMMON) flow/top/final.tcl flow/top/gds.py $(TILE_GDS)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_COMMON) flow/top/final.tcl flow/top/gds.py $(TILE_GDS)))
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/final.inputs
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_final.log flow/top/final.tcl
+	$(TOP_ENV) TOP_FINAL_FROM=$(TOP_FINAL_FROM) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/6_final.log flow/top/final.tcl
 	klayout -zz -r flow/top/gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd vt="$(TOP_VT)" \
 		-rd def_path=$(TOP_BUILD)/6_final.def -rd tile_lef=$(TILE_LEF) -rd tile_gds=$(TILE_GDS) \
 		-rd out=$@ > $(TOP_BUILD)/logs/6_gds.log 2>&1

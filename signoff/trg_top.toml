@@ -4,11 +4,12 @@ patience = 3
 
 [vars]
 tile = "build/tile"
+top = "build/top"
 
 [files]
-synth = "build/top/synth.v"
-odb = "build/top/6_final.odb"
-gds = "build/top/6_final.gds"
+synth = "$top/synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"

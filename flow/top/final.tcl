@@ -1,6 +1,6 @@
 source flow/top/setup.tcl
 
-read_db $::env(TOP_BUILD)/5_route.odb
+read_db $::env(TOP_BUILD)/$::env(TOP_FINAL_FROM).odb
 source $platform/setRC.tcl
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
