@@ -150,6 +150,10 @@ layout-image-tile:
 	klayout -zz -r scripts/layout_image.py -rd gds=build/tile/6_final.gds -rd out=runs/tile_route.png \
 		-rd width=900 -rd show=$(LAYOUT_LAYERS)
 
+# The top's M8 and M9 straps cover the whole die, so its picture shows the
+# signal layers M3 to M7.
+TOP_LAYOUT_LAYERS := 30/0,40/0,50/0,60/0,70/0
+
 layout-image-top:
 	klayout -zz -r scripts/layout_image.py -rd gds=build/top/6_final.gds -rd out=runs/top_route.png \
-		-rd width=400 -rd show=$(LAYOUT_LAYERS)
+		-rd width=400 -rd show=$(TOP_LAYOUT_LAYERS)

@@ -16,6 +16,20 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# PORT NAMES
+# Scan stitching moved each scan_out port off the net that carried its name,
+# and that net stayed inside as a link of the chain. Written out, it was a
+# second driver of the port (sign-off's structure check, top-7). Such a net
+# takes a name of its own.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set bterm [$block findBTerm [$net getName]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq $net} continue
+    set name "[$net getName]_link"
+    puts "net [$net getName] is not on its port: renamed $name"
+    $net rename $name
+}
+
 # DATABASE, DEF AND NETLIST
 write_db $::env(TOP_BUILD)/6_final.odb
 write_def $::env(TOP_BUILD)/6_final.def
