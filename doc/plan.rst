@@ -536,6 +536,14 @@ derates by 10% to 55 ps. With 8 ps of hold uncertainty the data must arrive
 against 63 ps, so hold is met without delay cells. The write path loses the
 60 ps and still has about 750 ps. The read path gains it.
 
+The register tree reaches the north end of the west strip through long
+wires (run ``top-7``): at global route those registers clocked 181 ps after
+the mean arrival at FF but only 64 ps at SS, since wire delay does not scale
+between corners as the buffers' does. Delay cells cannot close the stream
+inputs' hold there without breaking their setup, so the next tree gives the
+west strip a branch of its own on M6 and M7, buffered at equal steps and
+balanced to the mean arrival at both corners, as the tiles' branch is.
+
 ``ro_clk`` enters at the east edge and has its own small tree for the read
 side of the crossing FIFO and the output registers, about 150 flops.
 

@@ -116,10 +116,11 @@ $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/eco.inputs
 	$(TOP_ENV) TOP_THREADS=$(TOP_ECO_THREADS) openroad -exit -no_init -threads $(TOP_ECO_THREADS) -log $(TOP_BUILD)/logs/5_2_eco.log flow/top/eco.tcl
 
 # FILL, GDS, NETLIST AND DEF
-# From the ECO's database; TOP_FINAL_FROM=5_route takes the routed one as it
-# came from the router.
+# From the routed database as it came from the router, which is what the
+# top's sign-off (top-8) judged; TOP_FINAL_FROM=5_2_eco takes the ECO's,
+# whose routing has not yet finished in any run (top-7).
 TILE_GDS ?= build/tile/6_final.gds
-TOP_FINAL_FROM ?= 5_2_eco
+TOP_FINAL_FROM ?= 5_route
 
 top-final: $(TOP_BUILD)/6_final.gds
 

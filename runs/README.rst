@@ -150,6 +150,36 @@ utilization over the core.
      - n/a
      - 93,699 um2 with macros, 76%, 49,698 cells
 
+   * - ``top-6``
+     - top, views of ``tile-4``
+     - global route, repaired
+     - -50.2
+     - -1,397
+     - -63.3
+     - 0 (14.5% usage)
+     - n/a
+     - 50,411 cells
+
+   * - ``top-7``
+     - top
+     - detailed route (0 router violations, 6 iterations); ECO stopped
+     - -65.6 extracted
+     - -6,751
+     - -12.1 extracted
+     - 0
+     - 0 router violations, 0 antenna
+     - 93,776 um2 with macros, 76%, 50,411 cells
+
+   * - ``top-8``
+     - top, netlist names mended
+     - fill, GDS, whole sign-off
+     - -45.3 at SS
+     - -1,967
+     - -23.5 at FF
+     - 0
+     - 0 at sign-off (deck and router check)
+     - 93,776 um2 with macros, 76%, 50,411 cells
+
 Records
 -------
 
@@ -167,8 +197,11 @@ Records
 * ``top-4.rst``: top clock tree on views of the tile's tree
 * ``top-5.rst``: top placement and tree balanced against the tiles' insertion
 * ``top-6.rst``: top global and detailed routing
+* ``top-7.rst``: top detailed route, stream-input hold diagnosis, ECO attempt, first sign-off run
+* ``top-8.rst``: the top's whole sign-off
 * ``bench-1.rst``: the top bench finds the timestamp one cycle early
 * ``bench-2.rst``: three more top runs for the surviving mutants
 * ``bench-3.rst``: top bench bookkeeping, and one more mutant caught
 * ``checks-1.rst``: own checks on the netlists that exist
 * ``checks-2.rst``: own checks on the final tile
+* ``checks-3.rst``: own checks on the final top, and flat timing
