@@ -23,6 +23,11 @@ if {$::env(TILE_VIEW_DB) eq "$build/6_final.odb"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/trg_tile_$corner.spef
+    # The timer takes the extracted wires only once they are read back:
+    # without this, the views of tile-8 gave the tile's clock tree no wire
+    # delay, and flat timing found hold 63 ps worse than the top's sign-off
+    # on those views (checks-3).
+    read_spef $views/trg_tile_$corner.spef
 } else {
     estimate_parasitics -placement
 }

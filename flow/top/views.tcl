@@ -22,6 +22,8 @@ source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/trg_top_$corner.spef
+# The timer takes the extracted wires only once they are read back.
+read_spef $views/trg_top_$corner.spef
 
 # TIMING MODEL
 # From a copy of the constraints without port drivers, because
