@@ -45,9 +45,15 @@ What it shows:
   misses by up to 63 ps at FF (``u_ingress.in_data[236]`` to
   ``g_tile[3].u_tile/u_ingress.word_data[44]``), and by 58 ps at SS. The
   top's sign-off, which times each tile by its Liberty view, passes these
-  paths. The tile's view therefore reads hold at its stream pins about
-  60 ps easier than the tile's own tree and wires give; the view's hold arcs
-  are the first thing to read in the next pass.
+  paths. The tile's view therefore read hold at its stream pins about
+  60 ps easier than the tile's own tree and wires give. The cause: the views
+  stage (``flow/tile/views.tcl``) extracted the routed tile and wrote the
+  SPEF, but never read it back, so the timing model saw no wire delay. Its
+  clock tree paths were 149.5 to 205.7 ps at SS; with the SPEF read back they
+  are 194.5 to 275.2 ps (87.1 to 118.8 against 118.3 to 167.0 ps at FF).
+  The stage now reads it, and the views were written again (``top-8``
+  gives the top's timing on them). The top's tree was balanced against the
+  old views, so its tiles' registers clock later than planned.
 * Setup misses only on the stream inputs (``st_data[490]``, ``st_valid[41]``
   ...), by 117 ps at SS. The port budgets count from the mean clock arrival,
   which flat timing takes over the tiles' registers too; the top's sign-off

@@ -59,3 +59,22 @@ The misses and the port-skew fail call for the same rework: a tree branch of
 the west strip balanced at both corners, a floorplan on the current tile
 abstract, and an ECO stage (slew and hold) routed with the machine to
 itself.
+
+Timing again on corrected tile views
+------------------------------------
+
+Flat timing (``runs/checks-3.rst``) showed that the tile's views had been
+written without the extracted wires. With ``flow/tile/views.tcl`` reading
+its SPEF back and the views written again, sign-off's slack check alone ran
+on the same top database::
+
+    signoff run signoff/trg_top.toml --only slack,clocks -j 6 -D top=build/top_fix --out build/signoff/trg_top_views
+
+    fail setup/func/SS: -0.045259 ns (at least 0), u_xtrig.source[0]$_SDFF_PN0_/QN to u_xtrig.xt_in[28]$_SDFF_PN0_/D; 178 of 21907 endpoints miss, by 1.967 ns in all
+    fail hold/func/TT: -0.020656 ns (at least 0), u_ingress.in_data[152]$_DFF_P_/QN to g_tile[2].u_tile/in_data[24]; 101 of 21900 endpoints miss, by 1.055 ns in all
+    fail hold/func/FF: -0.033369 ns (at least 0), u_ingress.in_data[236]$_DFF_P_/QN to g_tile[3].u_tile/in_data[44]; 409 of 21900 endpoints miss, by 5.012 ns in all
+
+Setup is unchanged. Hold now misses on the paths that flat timing showed,
+from the top's stream registers into the tiles, by 33.4 ps at FF on 409
+endpoints; flat timing reads 63 ps on the same paths. The figures recorded
+in ``runs/signoff.csv`` are those of the whole run above, on the old views.

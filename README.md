@@ -36,7 +36,7 @@ version of the file.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile: setup +8.4 ps, hold +3.7 ps; top: setup -45.3 ps (cross-triggers, clock gate enables, stream inputs), hold -23.5 ps at FF (stream inputs) and -0.3 ps at TT (one scan path); flat across both levels: setup -117 ps, hold -63 ps | `tile-8`, `top-8`, `checks-3` |
+| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile: setup +8.4 ps, hold +3.7 ps; top: setup -45.3 ps (cross-triggers, clock gate enables, stream inputs), hold -23.5 ps at FF (stream inputs) and -0.3 ps at TT (one scan path), -33.4 ps at FF on the corrected tile views; flat across both levels: setup -117 ps, hold -63 ps | `tile-8`, `top-8`, `checks-3` |
 | Readout clock 1.6 ns, asynchronous; scan shift 100 MHz | constrained in both modes; readout paths met at the top (+64 ps worst, `ro_tready`) | `tile-8`, `top-8` |
 | Tile I/O budgets 400 ps in, 355 ps out | in the tile's sign-off configuration, met; port skew within 30 ps | `tile-8` |
 | Tile latency at most 7 cycles | 6 | `tile-8` bench |
@@ -83,10 +83,13 @@ Open (each in `signoff/pending` where sign-off or an own check reports it):
   arrival at both corners; it means building the top's tree again.
 * Flat timing across the hierarchy (`runs/checks-3.rst`) fails: hold from
   the top's stream registers into the tiles' ingress registers is 63 ps
-  short at FF and 58 ps at SS, which the top's sign-off on the tile's
-  Liberty view does not see, and the stream inputs miss setup by 117 ps at
-  SS against the flat mean arrival. The tile view's hold arcs at its stream
-  pins are the first thing to read.
+  short at FF and 58 ps at SS, and the stream inputs miss setup by 117 ps at
+  SS against the flat mean arrival. The tile's views had been written
+  without its extracted wires (the SPEF was written but not read back), so
+  their clock tree paths were 45 to 70 ps short at SS. The views stage now
+  reads the SPEF; on the new views the top's sign-off sees hold -33.4 ps at
+  FF on 409 of those paths (`runs/top-8.rst`). The top's tree was balanced
+  against the old views, so it needs building again on the new ones.
 * Top slew: 142 pins over 0.32 ns at SS, worst 0.375 ns, the loads of three
   select nets of about 90 to 110 pins in the trees that pick the streams' SRAM
   read data.
