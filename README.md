@@ -126,6 +126,7 @@ OpenROAD-flow-scripts.
 | `make -k signoff` | every level from a clean checkout to GDS, then `signoff run` on the tile and the top, the own checks and the IR maps; fails unless both levels pass |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make tile-place`, `tile-route`, `top-place`, `top-route` ... | one stage; a stage is redone when the content of its inputs changes |
+| `make top-eco`, then `make top-final TOP_FINAL_FROM=5_2_eco` | the top's ECO stage on the routed database (delay cells for hold, incremental routing; its router held 27.9 GB still in set-up in `top-7`) and a final database from it |
 
 `build/` holds every result and is not committed.
 
