@@ -78,3 +78,12 @@ Setup is unchanged. Hold now misses on the paths that flat timing showed,
 from the top's stream registers into the tiles, by 33.4 ps at FF on 409
 endpoints; flat timing reads 63 ps on the same paths. The figures recorded
 in ``runs/signoff.csv`` are those of the whole run above, on the old views.
+
+Hand-off views
+--------------
+
+``make TOP_BUILD=build/top_fix top-views`` wrote the top's views from the
+final database, one corner a session, with the tiles' corrected views and
+the extracted SPEF read back: ``trg_top.lef``, ``trg_top_slow.lib``,
+``trg_top_typical.lib``, ``trg_top_fast.lib``, ``trg_top.v``, a SPEF per
+corner and the SDC, in about 7 minutes. They are built, not committed.

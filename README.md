@@ -67,6 +67,8 @@ Closed:
 * Own checks on the final netlists of both levels: four-state reset, scan
   shift, SLVT share, the tile's utilization and IR maps pass; flat timing
   ran and fails (below) (`runs/checks-2.rst`, `runs/checks-3.rst`).
+* Hand-off views of both levels written from their final databases (GDS,
+  LEF, Liberty per corner, netlist, SPEF, SDC; `make views`).
 * Constraints by mode (`func`, `shift`) for both levels; early sign-off of the
   placed tile and of the synthesized top passes in CI.
 * Both levels' stages are remade by the content of their inputs.
