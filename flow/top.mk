@@ -104,13 +104,19 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/5_route.log flow/top/detail_route.tcl
 
 # ECO
-# Extracts the routed wires, puts delay cells ahead of the last hold misses,
-# and routes the touched nets by the incremental way. Eight threads, so that
-# the sign-off of the routed database can run beside it.
-TOP_ECO_THREADS := 8
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_COMMON) flow/top/eco.tcl))
+# The routed database is first read again on the current abstract of the
+# tile (eco_base.tcl). The ECO then extracts it, makes its clock, fanout,
+# setup and hold edits, and routes the touched nets by the incremental way.
+# Its detailed route needs about 28 GB: nothing else big should run beside it.
+TOP_ECO_THREADS := 12
+$(eval $(call top_stamp,eco_base,$(TOP_BUILD)/5_route.odb $(TOP_COMMON) flow/top/eco_base.tcl))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_1_eco_base.odb $(TOP_COMMON) flow/top/eco.tcl flow/common/spef_patch.py))
 
 top-eco: $(TOP_BUILD)/5_2_eco.odb
+
+$(TOP_BUILD)/5_1_eco_base.odb: $(TOP_BUILD)/eco_base.inputs
+	$(TOP_ENV) ECO_BASE_STEP=def openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/5_1_eco_def.log flow/top/eco_base.tcl
+	$(TOP_ENV) ECO_BASE_STEP=db openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/5_1_eco_base.log flow/top/eco_base.tcl
 
 $(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/eco.inputs
 	$(TOP_ENV) TOP_THREADS=$(TOP_ECO_THREADS) openroad -exit -no_init -threads $(TOP_ECO_THREADS) -log $(TOP_BUILD)/logs/5_2_eco.log flow/top/eco.tcl

@@ -110,7 +110,8 @@ power-report-tile:
 	python3 scripts/power_report.py tile $(POWER_TILE_NETLIST) --spef $(POWER_TILE_SPEF) \
 		--threads $(POWER_THREADS) --out $(POWER_BUILD)/tile
 
-# The top simulates eight tiles at gate level, about 220,000 cells, so each tool run gets four hours.
+# The top simulates eight tiles at gate level, about 277,000 cells. Its Verilator build took about half an
+# hour on three threads (checks-4), and each tool run gets four hours.
 power-report-top:
 	python3 scripts/power_report.py top $(POWER_TOP_NETLIST) --spef $(POWER_TOP_SPEF) \
 		--threads $(POWER_THREADS) --timeout 14400 --out $(POWER_BUILD)/top

@@ -55,9 +55,44 @@ def masters_of(netlists):
 
 # CELL MODELS
 
+def plain_flop(module):
+    """One cell model without its timing section, and with its flop as a clocked process."""
+    timing = re.search(r"^\s*// Timing\n.*?^\s*endspecify\n", module, re.M | re.S)
+    if not timing:
+        return module
+
+    # The $setuphold checks drive the delayed copies of the pins, which become plain assigns.
+    delayed = {}
+    for arguments in re.findall(r"\$setuphold\s*\((.*?)\);", timing.group(0), re.S):
+        parts = [part.strip() for part in arguments.split(",")]
+        if len(parts) == 9:
+            for event, copy in ((parts[0], parts[7]), (parts[1], parts[8])):
+                delayed[copy] = re.match(r"(?:(?:pos|neg)edge\s+)?(\w+)", event).group(1)
+    rest = module[:timing.start()] + module[timing.end():]
+    if set(re.findall(r"\bdelayed_[A-Z]+\b", rest)) - set(delayed):
+        return module
+    assigns = "".join(f"\tassign {copy} = {pin};\n" for copy, pin in sorted(delayed.items()))
+    rest = module[:timing.start()] + assigns + module[timing.end():]
+
+    # The error UDP only produces X, which a 2-state simulator never has. A nonblocking write keeps a flop behind
+    # a longer clock tree from taking its neighbour's new value, which Icarus needs the 10 ps output delay for.
+    flop = re.compile(r"^(\s*)altos_dff \((\w+), \w+, (\w+), (\w+), \w+\);\n", re.M)
+    if len(flop.findall(rest)) != 1:
+        return rest
+    rest = re.sub(r"^\s*altos_dff_err \(.*\);\n", "", rest, flags=re.M)
+    rest = flop.sub(r"\1reg state;\n\1always @(posedge \3) state <= \4;\n\1assign \2 = state;\n", rest)
+    return re.sub(r"^(\s*)buf #[\d.]+ \(", r"\1buf (", rest, flags=re.M)
+
+
 def write_models(folder, masters):
     """Kit models renamed for every flavour, with tracing limited to the cell pins."""
     cells, sram = cell_models.write_models(folder, masters)
+
+    # Each kit flop becomes several Verilator processes (two UDPs and a delayed output), too many to build for
+    # the top's 56,000 flops.
+    text = cells.read_text()
+    modules = re.split(r"(?=^module )", text, flags=re.M)
+    cells.write_text("".join(plain_flop(module) if module.startswith("module ") else module for module in modules))
 
     # Pins only: the models' inner nets would triple the dump and match no pin of the netlist.
     lines = []

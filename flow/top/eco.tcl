@@ -1,48 +1,42 @@
 source flow/top/setup.tcl
 
 # ECO ON THE ROUTED TOP
-# Reads the routed database, extracts it, puts delay cells ahead of each
-# endpoint that misses hold at FF where setup at SS leaves room for them,
-# and routes again by the incremental way:
-# global_route -start_incremental before the edits, the wires of every
-# touched net destroyed, global_route -end_incremental, detailed_route.
-#
-# With ECO_DRY=1 the edits are made on the database of global route, timed
-# with its parasitics, and nothing is routed or written: a quick look at what
-# the stage would insert.
+# With ECO_DRY=1 every edit is made and timed, and nothing is routed or
+# written. ECO_SPEF names parasitics already extracted from the same routing.
 set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "1"}]
 set build $::env(TOP_BUILD)
 
-if {$dry} {
-    read_db $build/5_1_global_route.odb
-} else {
-    read_db $build/5_route.odb
-}
+read_db $build/5_1_eco_base.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints constraints/trg_top.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
+set db [ord::get_db]
 set block [ord::get_db_block]
 file mkdir $build/reports
 
 # PARASITICS
 # The routed wires, extracted with the kit's one set of RC rules for both
 # corners, as sign-off does.
-if {$dry} {
-    estimate_parasitics -global_routing
+if {[info exists ::env(ECO_SPEF)]} {
+    set spef $::env(ECO_SPEF)
 } else {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/5_route.spef
-    read_spef -corner slow $build/5_route.spef
-    read_spef -corner fast $build/5_route.spef
+    set spef $build/5_route.spef
+    write_spef $spef
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_stage "routed, extracted"
+if {!$dry} {
     global_route -start_incremental
 }
-report_stage "routed, extracted"
 
+# HELPERS
 set touched {}
 proc touch_net {net} {
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -55,11 +49,92 @@ proc touch_inst {inst} {
     }
 }
 
-# insert_buffer places each new cell on the detailed placer's grid, which
-# only a pass of that placer sets up (without it, a division by zero in
-# pointOffMacro stopped the first try). Every cell is locked for the pass,
-# so none moves.
-proc lock_placed {} {
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "ECO: no net $name in the routed database"
+    }
+    return $net
+}
+
+proc pin_xy {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A buffer at x, y (um) driven from in_net; its output net is returned.
+proc add_buffer {name master x y in_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "ECO: could not create $name"
+    }
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType [$in_net getSigType]
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $out
+    touch_net $in_net
+    touch_net $out
+    return $out
+}
+
+proc move_loads {loads net} {
+    foreach iterm $loads {
+        touch_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    touch_net $net
+}
+
+# A buffer left without loads goes, and so does the one that fed it alone.
+proc prune {inst} {
+    set block [ord::get_db_block]
+    while {$inst ne ""} {
+        set out [[$inst findITerm Y] getNet]
+        if {[llength [net_loads $out]]} return
+        set in [[$inst findITerm A] getNet]
+        puts "ECO: [$inst getName] removed, no loads left"
+        dict unset ::touched [$out getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        touch_net $in
+        set driver [net_driver $in]
+        set inst ""
+        if {$driver ne "" && [llength [net_loads $in]] == 0} {
+            set master [[[$driver getInst] getMaster] getName]
+            if {[regexp {^BUF} $master]} {
+                set inst [$driver getInst]
+            }
+        }
+    }
+}
+
+# insert_buffer and new cells need the detailed placer's grid, which only a
+# pass of that placer sets up. Every cell but the ECO's own is locked for
+# the pass, so only those move.
+proc legalize {} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match eco_* [$inst getName]]} continue
@@ -68,23 +143,230 @@ proc lock_placed {} {
             lappend locked $inst
         }
     }
-    return $locked
-}
-proc unlock {insts} {
-    foreach inst $insts {
+    detailed_placement
+    foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
 }
-set locked [lock_placed]
-detailed_placement
-unlock $locked
+legalize
+
+proc mean_register_arrival {corner} {
+    set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+    set arrivals {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        lappend arrivals [get_property $pin $property]
+    }
+    mean $arrivals
+}
+
+proc report_arrivals {title} {
+    set tiles [instances_by_stream trg_tile]
+    foreach corner {slow fast} insertion [list [tile_insertion $::env(TILE_LIB_SLOW)] [tile_insertion $::env(TILE_LIB_FAST)]] {
+        set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+        set pins {}
+        dict for {stream tile} $tiles {
+            lappend pins [get_property [get_pins [string map {\\ {}} [$tile getName]]/clk] $property]
+        }
+        puts [format "%s, %s: top registers %.1f ps, tile registers %.1f ps (pin %.1f + %.1f)" $title $corner \
+            [mean_register_arrival $corner] [expr {[mean $pins] + $insertion}] [mean $pins] $insertion]
+    }
+    foreach name $::west_registers {
+        set pin [get_pins $name/CLK]
+        puts [format "%s, %s: %.1f ps at SS, %.1f ps at FF" $title $name \
+            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+}
+set west_registers {u_ingress.in_cfg[7]$_SDFF_PN0_ u_ingress.in_data[501]$_DFF_P_ u_ingress.in_data[440]$_DFF_P_ u_ingress.in_data[400]$_DFF_P_}
+report_arrivals "before"
+
+# TOP AGAINST TILES
+# The tiles' views carry the tile tree's wires since tile-8, which put the
+# tiles' registers about 75 ps after the top's at both corners, and the
+# top's stream registers missed hold into the tiles at FF. Buffers at the
+# head of the top's tree, beside the one that the tree stage placed there,
+# move every top register and SRAM later together, which leaves the port
+# budgets, counted from the mean arrival, as they were.
+set top_delays 4
+set head [$block findInst clk_top_delay_0]
+if {$head eq "NULL"} {
+    error "ECO: no clk_top_delay_0 at the head of the top's tree"
+}
+set head_net [[$head findITerm Y] getNet]
+set head_loads [net_loads $head_net]
+lassign [$head getLocation] head_x head_y
+set net $head_net
+for {set i 1} {$i <= $top_delays} {incr i} {
+    set net [add_buffer eco_top_delay_$i BUFx12_ASAP7_75t_L [ord::dbu_to_microns $head_x] \
+        [expr {[ord::dbu_to_microns $head_y] - 2.16 * $i}] $net]
+}
+move_loads $head_loads $net
+
+# WEST STRIP BRANCH
+# The twelve leaf buffers at the north end of the west strip hang on one
+# repeater net that runs 170 um from x 50 um, behind a branch that wanders
+# east and back (top-7). Their registers, most of them stream-input port
+# registers, clocked about 100 ps after the mean at SS and 85 ps at FF, and
+# the nine leaves below them about 45 ps after it at SS. All 21 get a branch
+# of their own from clknet_2_2_0_clk_regs along the channel above tile 4 and
+# up the strip, on M6 and M7: three buffers on hops of under 110 um, then a
+# driver for each group of up to five leaves, all SLVT. The depth and the
+# flavour were chosen on the extracted SPEF with the new nets estimated
+# (ECO_DRY=1, run top-9): with LVT buffers those registers stayed 35 to 45 ps
+# after the mean at SS, with SLVT within 10 ps at SS and 14 ps at FF.
+set west_net [find_net net8578]
+set west_leaves [net_loads $west_net]
+if {[llength $west_leaves] != 12} {
+    error "ECO: net8578 has [llength $west_leaves] loads, not the twelve leaf buffers"
+}
+foreach iterm [net_loads [find_net clknet_5_20__leaf_clk_regs]] {
+    if {[ord::dbu_to_microns [lindex [pin_xy $iterm] 0]] < 20.0} {
+        lappend west_leaves $iterm
+    }
+}
+set west_driver [[net_driver $west_net] getInst]
+set net [find_net clknet_2_2_0_clk_regs]
+set west_path {75.0 344.0 8.0 380.0 8.0 450.0}
+set west_buffer BUFx12_ASAP7_75t_SL
+if {[info exists ::env(ECO_WEST_BUFFER)]} {
+    set west_buffer $::env(ECO_WEST_BUFFER)
+}
+if {[info exists ::env(ECO_WEST_PATH)]} {
+    set west_path $::env(ECO_WEST_PATH)
+}
+set i 0
+foreach {x y} $west_path {
+    set net [add_buffer eco_west_[incr i] $west_buffer $x $y $net]
+}
+set sorted [lsort -command {apply {{a b} {expr {[lindex [pin_xy $a] 1] - [lindex [pin_xy $b] 1]}}}} $west_leaves]
+set groups [expr {([llength $sorted] + 4) / 5}]
+set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+for {set group 0} {$group < $groups} {incr group} {
+    set loads [lrange $sorted [expr {$size * $group}] [expr {$size * $group + $size - 1}]]
+    set ys [lmap iterm $loads {ord::dbu_to_microns [lindex [pin_xy $iterm] 1]}]
+    set leaf_net [add_buffer eco_west_leaf_$group $west_buffer 8.0 [mean $ys] $net]
+    move_loads $loads $leaf_net
+}
+puts "ECO: [llength $west_leaves] west strip leaves on a branch of $i buffers and $groups drivers"
+prune $west_driver
+
+# LARGE FANOUT NETS
+# The selects of the SRAM read-data trees drive about a hundred gates each
+# over the capture column, and their far loads saw 0.375 ns of slew at SS
+# against 0.32 ns (top-8). Each net over 80 loads is split into groups of at
+# most 36 by position, each with a buffer at its middle.
+set split_limit 80
+set split_group 36
+set split_nets {}
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set loads [net_loads $net]
+    if {[llength $loads] <= $split_limit || [net_driver $net] eq ""} continue
+    # Scan enables are left alone: they switch only for shift, at 100 MHz.
+    if {[lsearch -exact [lmap iterm $loads {[$iterm getMTerm] getName}] SE] >= 0} continue
+    lappend split_nets $net
+}
+foreach net $split_nets {
+    set loads [lsort -command {apply {{a b} {
+        lassign [pin_xy $a] ax ay
+        lassign [pin_xy $b] bx by
+        expr {$ay != $by ? $ay - $by : $ax - $bx}
+    }}} [net_loads $net]]
+    set count [llength $loads]
+    set groups [expr {($count + $split_group - 1) / $split_group}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set part [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set xs [lmap iterm $part {ord::dbu_to_microns [lindex [pin_xy $iterm] 0]}]
+        set ys [lmap iterm $part {ord::dbu_to_microns [lindex [pin_xy $iterm] 1]}]
+        set out [add_buffer eco_split_[incr split_count] BUFx6f_ASAP7_75t_R [mean $xs] [mean $ys] $net]
+        move_loads $part $out
+    }
+    puts "ECO: [$net getName] split, $count loads in $groups groups"
+}
+legalize
+
+# PARASITICS OF THE CHANGED NETS
+# The extracted SPEF with each changed or new net replaced by a star of wires
+# from its driver, at about the resistance and capacitance per um that the
+# extraction gave the tree's and the logic's routed nets.
+proc refresh_parasitics {} {
+    set pins $::build/reports/5_eco_touched.tsv
+    set out [open $pins w]
+    dict for {name net} $::touched {
+        if {[[ord::get_db_block] findNet $name] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            lassign [pin_xy $iterm] x y
+            set direction [expr {[$iterm isOutputSignal] ? "O" : "I"}]
+            puts $out [join [list $name [$net getSigType] [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+                $direction [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [[[$iterm getInst] getMaster] getName]] "\t"]
+        }
+    }
+    close $out
+    exec python3 flow/common/spef_patch.py --clock-rc 12.0 0.20 $::spef $pins $::build/5_eco_edits.spef >@ stdout
+    read_spef -corner slow $::build/5_eco_edits.spef
+    read_spef -corner fast $::build/5_eco_edits.spef
+}
+refresh_parasitics
+report_arrivals "after the clock edits"
+report_stage "after the clock and fanout edits"
+report_checks -path_delay max -corner slow -group_path_count 5 > $build/reports/5_eco_clock_setup.rpt
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "clock"} {
+    set iterm [[sta::sta_to_db_inst [get_cells [lindex $west_registers 0]]] findITerm CLK]
+    while {1} {
+        set pin [get_pins [string map {\\ {}} [$iterm getName]]]
+        lassign [pin_xy $iterm] x y
+        puts [format "trace %-40s %7.1f %7.1f at %.1f %.1f" [$iterm getName] [get_property $pin arrival_max_rise] \
+            [get_property $pin arrival_min_rise] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq ""} break
+        set iterm [[$driver getInst] findITerm A]
+        if {$iterm eq "NULL"} break
+    }
+    exit
+}
+
+# SETUP
+# Cells on paths within the margin of a setup miss at SS go to SLVT, whose
+# layouts match the other flavours but for the implant, so no wire moves.
+set setup_margin 5.0
+set swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+        -endpoint_path_count 1 -slack_max $setup_margin]
+    set count 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL"} continue
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set output [$iterm getNet]
+                }
+            }
+            if {$output eq "" || $output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
+            set faster [$db findMaster ${stem}SL]
+            if {$faster eq "NULL"} continue
+            $inst swapMaster $faster
+            incr count
+        }
+    }
+    incr swapped $count
+    puts "ECO setup round $round: [llength $paths] paths within $setup_margin ps, $count cells to SLVT"
+    if {!$count} break
+}
+puts "ECO: $swapped cells to SLVT"
 
 # HOLD
 # Each endpoint within the margin of a hold miss at FF gets one delay cell
 # ahead of it a round, so that a chain grows where one cell is not enough.
 # A cell goes in only where setup at SS has the guard, the cell's delay at SS
 # and some margin; the endpoints left out are listed.
-set hold_margin 4.0
+set hold_margin 5.0
 # One HB4xp67 took 36 ps at FF and 110 ps at SS in top-5: each cell needs
 # that much setup slack at SS, and 5 ps more.
 set setup_guard 115.0
@@ -101,7 +383,7 @@ for {set round 1} {$round <= 4} {incr round} {
         if {[dict exists $held_back $name]} continue
         dict set pins $name $pin
     }
-    puts "ECO round $round: [llength $paths] hold paths, [dict size $pins] endpoints to delay"
+    puts "ECO hold round $round: [llength $paths] hold paths, [dict size $pins] endpoints to delay"
     if {![dict size $pins]} break
     # Setup slacks are read before any edit, since each edit makes the
     # next read time the whole design again.
@@ -123,23 +405,23 @@ for {set round 1} {$round <= 4} {incr round} {
     }
 }
 foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]]} {
+    if {[string match eco_hold_* [$inst getName]]} {
         touch_inst $inst
     }
 }
 puts "ECO: $eco delay cells inserted, [dict size $held_back] endpoints held back"
 
-# Only the new cells move: the rest stay where they were routed.
-set locked [lock_placed]
-detailed_placement
-unlock $locked
+legalize
 check_placement -verbose
+refresh_parasitics
+report_arrivals "after the ECO's edits"
+report_stage "after the ECO's edits, changed nets estimated"
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $build/reports/5_eco_edits_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end > $build/reports/5_eco_edits_hold.rpt
+report_check_types -max_slew -violators > $build/reports/5_eco_edits_slew.rpt
 if {$dry} {
-    estimate_parasitics -global_routing
-    report_stage "after the ECO's edits (dry run)"
     exit
 }
-report_stage "after the ECO's edits, new nets unextracted"
 
 # ROUTING
 puts "ECO: [dict size $touched] nets to route again"
@@ -164,11 +446,15 @@ puts "ECO: $unrouted nets without wires"
 if {$unrouted} {
     error "ECO left $unrouted nets unrouted"
 }
+write_db $build/5_2_eco.odb
 
-# The new nets extracted, for the stage's own figures.
+# The whole routed database extracted again, for the stage's own figures.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_2_eco.spef
 read_spef -corner slow $build/5_2_eco.spef
 read_spef -corner fast $build/5_2_eco.spef
+report_arrivals "routed"
 report_stage "ECO routed, extracted"
-write_db $build/5_2_eco.odb
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $build/reports/5_eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end > $build/reports/5_eco_hold.rpt
+report_check_types -max_slew -violators > $build/reports/5_eco_slew.rpt

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+parser = argparse.ArgumentParser(description="Replace the named nets of a SPEF by star RC estimates from pin positions.")
+parser.add_argument("spef")
+parser.add_argument("pins", help="TSV: net, signal type, instance, pin, I or O, x and y in um, master")
+parser.add_argument("out")
+parser.add_argument("--clock-rc", type=float, nargs=2, default=(35.0, 0.20), help="ohm and fF per um")
+parser.add_argument("--signal-rc", type=float, nargs=2, default=(32.0, 0.20), help="ohm and fF per um")
+arguments = parser.parse_args()
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def escape(name):
+    return re.sub(r"([.$\[\]/])", r"\\\1", name)
+
+
+nets = defaultdict(list)
+kinds = {}
+with open(arguments.pins) as handle:
+    for line in handle:
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 8:
+            sys.exit(f"spef_patch: bad line in {arguments.pins}: {line.strip()}")
+        net, kind, inst, pin, direction, x, y, master = fields
+        kinds[net] = kind
+        nets[net].append((inst, pin, direction, float(x), float(y), master))
+
+keys = {}
+touched = None
+dropped = 0
+skipping = False
+in_map = False
+with open(arguments.spef) as source, open(arguments.out, "w") as out:
+    for line in source:
+        if line.startswith("*NAME_MAP"):
+            in_map = True
+        elif in_map and line.startswith("*") and not re.match(r"^\*\d+\s", line):
+            in_map = False
+        if in_map:
+            match = re.match(r"^\*(\d+)\s+(\S+)", line)
+            if match:
+                keys[plain(match.group(2))] = "*" + match.group(1)
+        if line.startswith("*D_NET"):
+            if touched is None:
+                touched = {keys.get(plain(net), escape(plain(net))) for net in nets}
+            skipping = line.split()[1] in touched
+        if skipping:
+            if line.startswith("*END"):
+                skipping = False
+                dropped += 1
+            continue
+        out.write(line)
+
+    written = 0
+    for net, pins in nets.items():
+        drivers = [pin for pin in pins if pin[2] == "O"]
+        loads = [pin for pin in pins if pin[2] == "I"]
+        if len(drivers) != 1 or not loads:
+            continue
+        ohms, femtofarads = arguments.clock_rc if kinds[net] == "CLOCK" else arguments.signal_rc
+
+        def ref(pin):
+            return f"{keys.get(plain(pin[0]), escape(plain(pin[0])))}:{pin[1]}"
+
+        driver = drivers[0]
+        lengths = [max(1.0, abs(load[3] - driver[3]) + abs(load[4] - driver[4])) for load in loads]
+        total = sum(lengths) * femtofarads * 1e-3
+        out.write(f"\n*D_NET {keys.get(plain(net), escape(plain(net)))} {total:.6g}\n*CONN\n")
+        for pin in pins:
+            out.write(f"*I {ref(pin)} {pin[2]} *D {pin[5]}\n")
+        out.write("*CAP\n")
+        out.write(f"1 {ref(driver)} {sum(lengths) * femtofarads * 0.5e-3:.6g}\n")
+        for index, (load, length) in enumerate(zip(loads, lengths), start=2):
+            out.write(f"{index} {ref(load)} {length * femtofarads * 0.5e-3:.6g}\n")
+        out.write("*RES\n")
+        for index, (load, length) in enumerate(zip(loads, lengths), start=1):
+            out.write(f"{index} {ref(driver)} {ref(load)} {length * ohms:.6g}\n")
+        out.write("*END\n")
+        written += 1
+
+print(f"spef_patch: {dropped} nets taken out, {written} estimated from {len(nets)} touched")
