@@ -104,29 +104,36 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/5_route.log flow/top/detail_route.tcl
 
 # ECO
-# The routed database is first read again on the current abstract of the
-# tile (eco_base.tcl). The ECO then extracts it, makes its clock, fanout,
-# setup and hold edits, and routes the touched nets by the incremental way.
-# Its detailed route needs about 28 GB: nothing else big should run beside it.
+# Extracts the routed database and makes the clock, fanout, setup and hold
+# edits (eco.tcl). The touched nets are then routed in a scratch session in
+# which every other net is held as a special net (eco_route.py), since the
+# router did not take the whole routed top incrementally (top-9), and their
+# wiring goes back into the ECO's DEF (eco_splice.py). The edits name nets of
+# the database of top-7, so the stage serves that database.
 TOP_ECO_THREADS := 12
-$(eval $(call top_stamp,eco_base,$(TOP_BUILD)/5_route.odb $(TOP_COMMON) flow/top/eco_base.tcl))
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_1_eco_base.odb $(TOP_COMMON) flow/top/eco.tcl flow/common/spef_patch.py))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_COMMON) flow/top/eco.tcl flow/common/spef_patch.py))
+$(eval $(call top_stamp,eco_route,$(TOP_BUILD)/5_2_eco_edits.def $(TOP_COMMON) flow/top/eco_route.py flow/top/eco_splice.py))
 
-top-eco: $(TOP_BUILD)/5_2_eco.odb
+top-eco: $(TOP_BUILD)/5_2_eco.def
 
-$(TOP_BUILD)/5_1_eco_base.odb: $(TOP_BUILD)/eco_base.inputs
-	$(TOP_ENV) ECO_BASE_STEP=def openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/5_1_eco_def.log flow/top/eco_base.tcl
-	$(TOP_ENV) ECO_BASE_STEP=db openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/5_1_eco_base.log flow/top/eco_base.tcl
-
-$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/eco.inputs
+$(TOP_BUILD)/5_2_eco_edits.def: $(TOP_BUILD)/eco.inputs
 	$(TOP_ENV) TOP_THREADS=$(TOP_ECO_THREADS) openroad -exit -no_init -threads $(TOP_ECO_THREADS) -log $(TOP_BUILD)/logs/5_2_eco.log flow/top/eco.tcl
 
+$(TOP_BUILD)/5_2_eco.def: $(TOP_BUILD)/eco_route.inputs
+	$(TOP_ENV) TOP_THREADS=$(TOP_ECO_THREADS) openroad -python -exit -threads $(TOP_ECO_THREADS) flow/top/eco_route.py > $(TOP_BUILD)/logs/5_2_eco_route.log 2>&1
+	python3 flow/top/eco_splice.py $(TOP_BUILD)/5_2_eco_edits.def $(TOP_BUILD)/5_2_eco_routed.def $(TOP_BUILD)/5_2_eco_routed_nets.txt $@
+
+# The ECO's DEF read on the tile's current abstract.
+$(eval $(call top_stamp,abstract,$(TOP_BUILD)/5_2_eco.def $(TOP_COMMON) flow/top/abstract.tcl))
+
+$(TOP_BUILD)/5_3_abstract.odb: $(TOP_BUILD)/abstract.inputs
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_abstract.log flow/top/abstract.tcl
+
 # FILL, GDS, NETLIST AND DEF
-# From the routed database as it came from the router, which is what the
-# top's sign-off (top-8) judged; TOP_FINAL_FROM=5_2_eco takes the ECO's,
-# whose routing has not yet finished in any run (top-7).
+# From the ECO's database on the current abstract (top-9). TOP_FINAL_FROM=5_route
+# takes the routed database as it came from the router, which top-8 judged.
 TILE_GDS ?= build/tile/6_final.gds
-TOP_FINAL_FROM ?= 5_route
+TOP_FINAL_FROM ?= 5_3_abstract
 
 top-final: $(TOP_BUILD)/6_final.gds
 

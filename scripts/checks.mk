@@ -155,6 +155,8 @@ layout-image-tile:
 # signal layers M3 to M7.
 TOP_LAYOUT_LAYERS := 30/0,40/0,50/0,60/0,70/0
 
+TOP_FINAL_GDS ?= build/top/6_final.gds
+
 layout-image-top:
-	klayout -zz -r scripts/layout_image.py -rd gds=build/top/6_final.gds -rd out=runs/top_route.png \
+	klayout -zz -r scripts/layout_image.py -rd gds=$(TOP_FINAL_GDS) -rd out=runs/top_route.png \
 		-rd width=400 -rd show=$(TOP_LAYOUT_LAYERS)

@@ -6,7 +6,7 @@ source flow/top/setup.tcl
 set dry [expr {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY) eq "1"}]
 set build $::env(TOP_BUILD)
 
-read_db $build/5_1_eco_base.odb
+read_db $build/5_route.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -424,37 +424,21 @@ if {$dry} {
 }
 
 # ROUTING
+# The router does not take this routed top incrementally: with every net's
+# guides its first iteration met 590,394 violations at 30%, and without
+# guides 934,738 at 60% (top-9). The touched nets lose their wires here and
+# are routed in a scratch session in which every other net is a special net
+# (eco_route.tcl), and their wiring goes back into this DEF (eco_splice.py).
 puts "ECO: [dict size $touched] nets to route again"
+set out [open $build/5_2_eco_nets.txt w]
 dict for {name net} $touched {
+    if {[$block findNet $name] eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    puts $out $name
 }
-global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion.rpt
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 12 -verbose 1
-global_connect
-check_supplies
-
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-puts "ECO: $unrouted nets without wires"
-if {$unrouted} {
-    error "ECO left $unrouted nets unrouted"
-}
-write_db $build/5_2_eco.odb
-
-# The whole routed database extracted again, for the stage's own figures.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_eco.spef
-read_spef -corner slow $build/5_2_eco.spef
-read_spef -corner fast $build/5_2_eco.spef
-report_arrivals "routed"
-report_stage "ECO routed, extracted"
-report_checks -path_delay max -corner slow -group_path_count 10 -format end > $build/reports/5_eco_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -format end > $build/reports/5_eco_hold.rpt
-report_check_types -max_slew -violators > $build/reports/5_eco_slew.rpt
+close $out
+write_db $build/5_2_eco_edits.odb
+write_def $build/5_2_eco_edits.def
