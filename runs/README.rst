@@ -179,6 +179,15 @@ utilization over the core.
      - 0
      - 0 at sign-off (deck and router check)
      - 93,776 um2 with macros, 76%, 50,411 cells
+   * - ``top-9``
+     - top, ECO on the routed database of ``top-7``
+     - ECO routed, fill, GDS, sign-off stopped by the machine's shutdown
+     - -45.2 at SS (sign-off)
+     - -193
+     - met at every corner (sign-off)
+     - n/a (touched nets routed alone)
+     - 0 router violations; the deck had not reported
+     - 50,524 cells, 2,286 of them moved to SLVT
 
 Records
 -------
@@ -199,9 +208,11 @@ Records
 * ``top-6.rst``: top global and detailed routing
 * ``top-7.rst``: top detailed route, stream-input hold diagnosis, ECO attempt, first sign-off run
 * ``top-8.rst``: the top's whole sign-off
+* ``top-9.rst``: ECO on the routed top, its routing of touched nets, and a sign-off run stopped by the machine's shutdown
 * ``bench-1.rst``: the top bench finds the timestamp one cycle early
 * ``bench-2.rst``: three more top runs for the surviving mutants
 * ``bench-3.rst``: top bench bookkeeping, and one more mutant caught
 * ``checks-1.rst``: own checks on the netlists that exist
 * ``checks-2.rst``: own checks on the final tile
 * ``checks-3.rst``: own checks on the final top, and flat timing
+* ``checks-4.rst``: the top's power report, virus against workload

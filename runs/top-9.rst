@@ -137,3 +137,52 @@ beside them::
 
 The four held nets named there (three logic nets and one gated leaf clock
 net) are routed again with the touched nets in the run that was kept.
+
+Final database and sign-off, stopped
+------------------------------------
+
+The spliced DEF went through the abstract stage and the final stage
+(fillers, netlist, GDS with the tiles' GDS), and a whole sign-off run was
+started on it::
+
+    signoff run signoff/trg_top.toml --record -j 12 -D top=build/top_eco --out build/signoff/trg_top
+
+The machine that held the run shut down before it ended. Its output
+folder went with the machine, so nothing of it is in ``runs/signoff.csv``
+and ``runs/reports/top_signoff.txt`` still holds the run of ``top-8``. What
+its console had shown by then:
+
+* passed: lock, size, design, structure, bench, coverage, crossings,
+  equiv, placement, gatesim, parasitics, grid, corners, power, lvs,
+  mutants, ir;
+* slack failed on setup alone: -45.2 ps at SS, 21 endpoints, 0.193 ns in
+  all, the enables of clock gates (``g_stream[5].u_capture.u_wd_gate``
+  from ``g_stream[0].u_capture.state[0]``, the ``u_miss_gate`` and
+  ``u_drop_gate`` of streams 2, 6 and 7, ``u_readout.u_port_gate``); hold
+  passed at every corner;
+* electrical failed on one pin: ``_33785_/Y`` at 0.342 ns against 0.32, in
+  both modes;
+* macros failed only because the pending row on the tile's abstract had
+  nothing left under it, the layout now matching the tile's LEF;
+* clocks, routing, drc, rtl and faults had not reported.
+
+==========================  ======================  ======================
+Check                       ``top-8``               ``top-9`` (stopped)
+==========================  ======================  ======================
+setup, SS                   -45.3 ps, 178 endpoints -45.2 ps, 21 endpoints
+hold, FF                    -23.5 ps, 151 endpoints met
+hold, TT                    -0.3 ps, 1 endpoint     met
+slew                        142 pins over           1 pin over
+tile abstract               12 differences          none
+port skew                   99.2 ps                 not reported
+==========================  ======================  ======================
+
+The project's scan shift check on the final netlist of this run shifted
+every chain through (13,890, 13,899, 13,898, 13,899 and 161 flops) before
+the machine shut down; its closing verdict line and the four-state and SLVT
+checks had not been printed, so they are not counted as run.
+
+The database of this run can't be made again from the repository: the ECO
+names nets of ``top-7``'s database, which was laid out on the abstract of
+``tile-4``, and the tile now builds as ``tile-8``. A top built afresh takes
+the ECO's fanout limit and slew margin in its own stages (``top-10``).
