@@ -11,7 +11,7 @@ TILE_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_BUILD=$(TILE_BUILD) \
 TILE_OPENROAD = $(TILE_ENV) openroad -exit -no_init -threads $(TILE_THREADS)
 TILE_COMMON := flow/tile/setup.tcl flow/common/checks.tcl flow/common/pins.tcl flow/common/scan.tcl $(TILE_SDC)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-views tile-ci tile-ci-views tile-check-bad tile-image tile-inputs
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-views tile-early-views tile-ci tile-ci-views tile-check-bad tile-image tile-inputs
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage hashes its inputs into a stamp that is replaced only when the
@@ -113,6 +113,22 @@ $(TILE_VIEWS)/trg_tile.lef: $(TILE_BUILD)/views.inputs
 		$(TILE_ENV) TILE_VIEW_CORNER=$$corner TILE_VIEW_DB=$(TILE_BUILD)/6_final.odb TILE_VIEW_DIR=$(TILE_VIEWS) \
 			openroad -exit -no_init -threads $(TILE_THREADS) \
 			-log $(TILE_BUILD)/logs/7_views_$$corner.log flow/tile/views.tcl || exit 1; \
+	done
+
+# Early views of the globally routed tile, with estimated wires, so that
+# the top's layout can start while the tile is routed in detail. The top's
+# abstract stage later reads its routed DEF on the final abstract, and its
+# sign-off judges it on the final views.
+TILE_EARLY_VIEWS := $(TILE_BUILD)/early/views
+
+tile-early-views: $(TILE_EARLY_VIEWS)/trg_tile.lef
+
+$(TILE_EARLY_VIEWS)/trg_tile.lef: $(TILE_BUILD)/5_1_global_route.odb flow/tile/views.tcl
+	mkdir -p $(TILE_EARLY_VIEWS)
+	for corner in slow typical fast; do \
+		$(TILE_ENV) TILE_VIEW_EARLY=1 TILE_VIEW_CORNER=$$corner TILE_VIEW_DB=$(TILE_BUILD)/5_1_global_route.odb TILE_VIEW_DIR=$(TILE_EARLY_VIEWS) \
+			openroad -exit -no_init -threads $(TILE_THREADS) \
+			-log $(TILE_BUILD)/logs/early_views_$$corner.log flow/tile/views.tcl || exit 1; \
 	done
 
 # Views of the placed tile, with estimated wires, so that CI can synthesize

@@ -109,7 +109,10 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 # which every other net is held as a special net (eco_route.py), since the
 # router did not take the whole routed top incrementally (top-9), and their
 # wiring goes back into the ECO's DEF (eco_splice.py). The edits name nets of
-# the database of top-7, so the stage serves that database.
+# the database of top-7, so the stage serves that database only: on it, run
+# make top-eco, then make top-final TOP_ABSTRACT_FROM=5_2_eco. A top built
+# afresh has the ECO's fanout limit and slew margin in its own stages and
+# goes from the router to the abstract stage.
 TOP_ECO_THREADS := 12
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/5_route.odb $(TOP_COMMON) flow/top/eco.tcl flow/common/spef_patch.py))
 $(eval $(call top_stamp,eco_route,$(TOP_BUILD)/5_2_eco_edits.def $(TOP_COMMON) flow/top/eco_route.py flow/top/eco_splice.py))
@@ -123,14 +126,17 @@ $(TOP_BUILD)/5_2_eco.def: $(TOP_BUILD)/eco_route.inputs
 	$(TOP_ENV) TOP_THREADS=$(TOP_ECO_THREADS) openroad -python -exit -threads $(TOP_ECO_THREADS) flow/top/eco_route.py > $(TOP_BUILD)/logs/5_2_eco_route.log 2>&1
 	python3 flow/top/eco_splice.py $(TOP_BUILD)/5_2_eco_edits.def $(TOP_BUILD)/5_2_eco_routed.def $(TOP_BUILD)/5_2_eco_routed_nets.txt $@
 
-# The ECO's DEF read on the tile's current abstract.
-$(eval $(call top_stamp,abstract,$(TOP_BUILD)/5_2_eco.def $(TOP_COMMON) flow/top/abstract.tcl))
+# The routed DEF, from the router (5_route) or from the ECO (5_2_eco), read
+# on the tile's current abstract.
+TOP_ABSTRACT_FROM ?= 5_route
+$(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb ;
+$(eval $(call top_stamp,abstract,$(TOP_BUILD)/$(TOP_ABSTRACT_FROM).def $(TOP_COMMON) flow/top/abstract.tcl))
 
 $(TOP_BUILD)/5_3_abstract.odb: $(TOP_BUILD)/abstract.inputs
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_3_abstract.log flow/top/abstract.tcl
+	$(TOP_ENV) TOP_ABSTRACT_FROM=$(TOP_ABSTRACT_FROM) openroad -exit -no_init -threads $(TOP_THREADS) -log $(TOP_BUILD)/logs/5_3_abstract.log flow/top/abstract.tcl
 
 # FILL, GDS, NETLIST AND DEF
-# From the ECO's database on the current abstract (top-9). TOP_FINAL_FROM=5_route
+# From the routed database read on the current abstract. TOP_FINAL_FROM=5_route
 # takes the routed database as it came from the router, which top-8 judged.
 TILE_GDS ?= build/tile/6_final.gds
 TOP_FINAL_FROM ?= 5_3_abstract

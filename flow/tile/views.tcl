@@ -29,6 +29,13 @@ if {$::env(TILE_VIEW_DB) eq "$build/6_final.odb"} {
     # on those views (checks-3).
     read_spef $views/trg_tile_$corner.spef
 } else {
+    # Early views of the globally routed tile (TILE_VIEW_EARLY) carry its
+    # clock tree at the resistance of M5, as the tile's own tree stage
+    # estimates it, so that the top can build its tree before the tile's
+    # detailed route ends.
+    if {[info exists ::env(TILE_VIEW_EARLY)] && $::env(TILE_VIEW_EARLY)} {
+        set_wire_rc -clock -layer M5
+    }
     estimate_parasitics -placement
 }
 

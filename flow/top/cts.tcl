@@ -408,6 +408,7 @@ set ::clock_tree_built 1
 read_constraints constraints/trg_top.sdc
 estimate_parasitics -placement
 report_stage "clock tree"
+report_port_registers
 write_db $::env(TOP_BUILD)/4_1_cts_tree.odb
 file mkdir $::env(TOP_BUILD)/reports
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $::env(TOP_BUILD)/reports/4_cts_tree_setup.rpt

@@ -14,3 +14,5 @@ check_antennas
 report_design_area
 
 write_db $::env(TOP_BUILD)/5_route.odb
+# The abstract stage reads this DEF on the tile's final abstract.
+write_def $::env(TOP_BUILD)/5_route.def

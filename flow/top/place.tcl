@@ -21,8 +21,14 @@ report_stage "global placement"
 source flow/top/scan.tcl
 
 # REPAIR
+# Nets of about 90 to 110 loads (the selects of the streams' SRAM read-data
+# trees) left 142 pins over the slew limit at sign-off in top-8, where the
+# flow had seen them pass; the ECO of top-9 split each net of over 80 loads
+# into groups of at most 36. The same limit is set here, in the flow only,
+# so that repair_design buffers such nets from the start.
 buffer_ports
 estimate_parasitics -placement
+set_max_fanout 36 [current_design]
 repair_design
 report_stage "after repair_design"
 

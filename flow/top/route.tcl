@@ -18,7 +18,10 @@ estimate_parasitics -global_routing
 report_stage "global route"
 
 # REPAIR
-repair_design
+# As in the tile, a slew margin: the top's sign-off found 142 slew misses
+# where this repair saw none (top-8).
+set_max_fanout 36 [current_design]
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 20
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
@@ -26,6 +29,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage "repaired at global route"
+report_port_registers
 global_connect
 check_supplies
 write_db $::env(TOP_BUILD)/5_1_global_route.odb

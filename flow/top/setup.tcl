@@ -84,3 +84,61 @@ proc set_tile_latency {} {
     set_clock_latency $insertion $pins
     puts [format "ideal latency of %.1f ps on %d top clock pins" $insertion [llength $pins]]
 }
+
+# The registers reached from a stream port through buffers alone, by name.
+proc stream_port_registers {} {
+    set flops {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![regexp {^st_} [$bterm getName]]} continue
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|HB)} $master]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                } elseif {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    dict set flops [$inst getName] $inst
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+# PORT REGISTERS
+# The stream-input registers' clock arrival against the mean of the clk
+# registers, at SS (late) and FF (early), so that a stage shows the spread
+# that sign-off's port skew judges (44.45 ps, 5% of the period).
+proc report_port_registers {} {
+    set all {}
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    set mean_late [mean $late]
+    set mean_early [mean $early]
+    set flops [stream_port_registers]
+    set worst_late 0.0
+    set worst_early 0.0
+    set count 0
+    set over 0
+    dict for {name inst} $flops {
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL"} continue
+        set clock_pin [get_pins [string map {\\ {}} [$clock_iterm getName]]]
+        incr count
+        set d_late [expr {[get_property $clock_pin arrival_max_rise] - $mean_late}]
+        set d_early [expr {[get_property $clock_pin arrival_min_rise] - $mean_early}]
+        if {abs($d_late) > abs($worst_late)} { set worst_late $d_late }
+        if {abs($d_early) > abs($worst_early)} { set worst_early $d_early }
+        if {abs($d_late) > 44.45 || abs($d_early) > 44.45} { incr over }
+    }
+    puts [format "port registers: %d, worst %+.1f ps at SS and %+.1f ps at FF from the mean (%.1f, %.1f); %d over 44.45 ps" \
+        $count $worst_late $worst_early $mean_late $mean_early $over]
+}
