@@ -26,6 +26,21 @@ foreach inst [concat [dict values $srams] [dict values $tiles]] {
     $pin disconnect
 }
 
+# STREAM-INPUT REGISTERS
+# The registers that take the stream ports stand in the west strip, at the
+# edge of the register tree, which reached them 21 to 99 ps after the mean
+# arrival at SS (top-10; top-7 and top-8 likewise, and sign-off's port skew
+# allows 44.45 ps). They come off the clock here and get a branch of their
+# own along the strip, balanced against the mean below.
+set strip_flops {}
+dict for {name inst} [stream_port_registers] {
+    set pin [$inst findITerm CLK]
+    if {[[$pin getNet] getName] ne "clk"} continue
+    $pin disconnect
+    lappend strip_flops $inst
+}
+puts "stream-input registers off the tree: [llength $strip_flops]"
+
 # CLOCK TREES
 # clk reaches the top's registers and clock gates. ro_clk gets its own small
 # tree from the east edge.
@@ -281,6 +296,107 @@ dict for {stream tile} $tiles {
 puts [format "balanced at FF: top registers %.1f ps, tile registers %.1f ps (pin + %.1f)" \
     [mean $fast_top] [expr {[mean $fast_tile] + $insertion_fast}] $insertion_fast]
 
+# STRIP BRANCH
+# A tree of its own for the stream-input registers: groups of at most 32 by
+# height, each behind a leaf buffer at its middle, joined by halves up to a
+# root in the strip, so that every register is the same number of buffers
+# from the root and the wires halve at each level. A chain of buffers by the
+# clock port then brings the branch level with the mean arrival of the other
+# registers at SS; the FF figure is printed beside it.
+proc register_mean {corner} {
+    set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+    set arrivals {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        lappend arrivals [get_property $pin $property]
+    }
+    mean $arrivals
+}
+proc strip_mean {corner} {
+    set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+    set arrivals {}
+    foreach inst $::strip_flops {
+        lappend arrivals [get_property [get_pins [string map {\\ {}} [[$inst findITerm CLK] getName]]] $property]
+    }
+    mean $arrivals
+}
+
+if {[llength $strip_flops]} {
+    set strip_group 32
+    set flops_by_y [lsort -real -index 1 [lmap inst $strip_flops {
+        lassign [$inst getLocation] x y
+        list $inst [ord::dbu_to_microns $y] [ord::dbu_to_microns $x]
+    }]]
+    set strip_x [mean [lmap item $flops_by_y {lindex $item 2}]]
+    set depth [expr {int(ceil(log([llength $flops_by_y] / double($strip_group)) / log(2)))}]
+    if {$depth < 0} { set depth 0 }
+
+    set strip_port_net [branch_buffer clk_strip_port 2.0 [expr {$port_y + 2.16}] $clk_net]
+    set strip_head $strip_port_net
+    set level [list [list [branch_buffer clk_strip_root $strip_x [mean [lmap item $flops_by_y {lindex $item 1}]] $strip_port_net] $flops_by_y]]
+    for {set d 1} {$d <= $depth} {incr d} {
+        set next {}
+        set i 0
+        foreach node $level {
+            lassign $node net items
+            set n [llength $items]
+            foreach part [list [lrange $items 0 [expr {$n / 2 - 1}]] [lrange $items [expr {$n / 2}] end]] {
+                if {![llength $part]} continue
+                lappend next [list [branch_buffer clk_strip_${d}_$i $strip_x [mean [lmap item $part {lindex $item 1}]] $net] $part]
+                incr i
+            }
+        }
+        set level $next
+    }
+    foreach node $level {
+        lassign $node net items
+        foreach item $items {
+            [[lindex $item 0] findITerm CLK] connect $net
+        }
+    }
+    puts "strip branch: [llength $strip_flops] registers, [llength $level] leaf buffers, depth $depth, x $strip_x um"
+
+    # Delay ahead of the strip root: the first buffer measures a stage, then
+    # the chain grows by the stages that the gap needs, and by one at a time.
+    set strip_added 0
+    for {set i 0} {$i < 60} {incr i} {
+        estimate_parasitics -placement
+        set target [register_mean slow]
+        set strip [strip_mean slow]
+        puts [format "strip balance %d: registers %.1f ps, strip %.1f ps at SS" $i $target $strip]
+        if {$strip >= $target - 8.0} break
+        set steps 1
+        if {$i == 1} {
+            set stage [expr {($strip - $first_strip) }]
+            if {$stage > 1.0} {
+                set steps [expr {max(1, int(($target - $strip) / $stage) - 1)}]
+            }
+        }
+        if {$i == 0} {
+            set first_strip $strip
+        }
+        for {set k 0} {$k < $steps} {incr k} {
+            set root_a [[$block findInst clk_strip_root] findITerm A]
+            set in_net [$root_a getNet]
+            set inst [odb::dbInst_create $block $buffer_master clk_strip_delay_$strip_added]
+            $inst setLocation [ord::microns_to_dbu 2.0] [ord::microns_to_dbu [expr {$port_y + 2.16 * ($strip_added + 2)}]]
+            $inst setPlacementStatus PLACED
+            set out [odb::dbNet_create $block clk_strip_delay_${strip_added}_net]
+            $out setSigType CLOCK
+            $root_a disconnect
+            $root_a connect $out
+            [$inst findITerm A] connect $in_net
+            [$inst findITerm Y] connect $out
+            lappend branch_cells $inst
+            incr strip_added
+        }
+    }
+    puts "strip balance: $strip_added buffers added"
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "strip balanced: registers %.1f ps, strip %.1f ps at SS; registers %.1f ps, strip %.1f ps at FF" \
+        [register_mean slow] [strip_mean slow] [register_mean fast] [strip_mean fast]]
+}
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM clock pin goes on the first net up the tree from its ring
 # registers that arrives at least 60 ps ahead of the earliest of them. The
@@ -391,6 +507,39 @@ dict for {stream sram} $srams {
             set chosen [list $net $location]
         }
         if {$lead >= $sram_lead} break
+    }
+    # Up the path, the nets' drivers can stand far from the SRAM, whose
+    # clock then comes late over the long wire (stream 7: 49 ps after its
+    # earliest ring register, top-11). Failing the lead there, the nearest
+    # free nets of the register tree that arrive early enough are tried.
+    if {$best < $sram_lead} {
+        lassign [pin_centre $pin] pin_x pin_y
+        set nearby {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [regexp {^(clk_tiles|clk_strip|sram_clock|clk_top_delay|clk_gates_delay|clk$)} [$net getName]]} continue
+            set driver [clock_driver $net]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+            if {[is_gated [clock_path $driver]]} continue
+            set arrival [get_property [get_pins [string map {\\ {}} [$driver getName]]] arrival_max_rise]
+            if {$arrival > $earliest - $sram_lead - 25.0} continue
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {abs([ord::dbu_to_microns $x] - $pin_x) + abs([ord::dbu_to_microns $y] - $pin_y)}]
+            lappend nearby [list $distance $net [list $x $y]]
+        }
+        foreach candidate [lrange [lsort -real -index 0 $nearby] 0 3] {
+            lassign $candidate distance net location
+            $buffer setLocation {*}$location
+            $buffer setPlacementStatus PLACED
+            $input connect $net
+            estimate_parasitics -placement
+            set lead [expr {$earliest - [clock_arrival $pin]}]
+            $input disconnect
+            if {$lead > $best} {
+                set best $lead
+                set chosen [list $net $location]
+            }
+            if {$lead >= $sram_lead} break
+        }
     }
     lassign $chosen net location
     $buffer setLocation {*}$location
