@@ -100,6 +100,15 @@ utilization over the core.
      - 0
      - 0 at sign-off (router: 2 in its last iteration)
      - 4,627 um2, 50.9%
+   * - ``tile-9``
+     - tile rebuilt on a new machine
+     - routed, whole sign-off
+     - +8.4 at SS
+     - 0
+     - +3.7 at FF
+     - 0
+     - 0
+     - 4,627 um2, 50.9%
    * - ``top-1``
      - top, stand-in tile views
      - placement
@@ -200,6 +209,7 @@ Records
 * ``tile-6.rst``: second ECO run, routing only the touched nets, stopped
 * ``tile-7.rst``: the delay line kept as registers, for the rtl check
 * ``tile-8.rst``: the rebuilt tile and its whole sign-off
+* ``tile-9.rst``: the tile built again on a new machine, same figures, signed off
 * ``top-1.rst``: first top placement
 * ``top-2.rst``: top placed on the measured tile
 * ``top-3.rst``: top clock tree on views without a tile tree
