@@ -197,6 +197,15 @@ utilization over the core.
      - n/a (touched nets routed alone)
      - 0 router violations; the deck had not reported
      - 50,524 cells, 2,286 of them moved to SLVT
+   * - ``top-10``
+     - top built afresh on early tile views
+     - global route; detailed route killed (out of memory) in its third iteration
+     - -26.0 at global route
+     - -709
+     - -21.1
+     - 0
+     - 2,816 after the second iteration
+     - 93,779 um2 with macros, 76%, 50,423 cells
 
 Records
 -------
@@ -219,6 +228,8 @@ Records
 * ``top-7.rst``: top detailed route, stream-input hold diagnosis, ECO attempt, first sign-off run
 * ``top-8.rst``: the top's whole sign-off
 * ``top-9.rst``: ECO on the routed top, its routing of touched nets, and a sign-off run stopped by the machine's shutdown
+* ``top-10.rst``: the top built afresh with the ECO's fixes in its stages, to global route
+* ``top-11.rst``: a clock branch for the stream-input registers, at the tree and at global route
 * ``bench-1.rst``: the top bench finds the timestamp one cycle early
 * ``bench-2.rst``: three more top runs for the surviving mutants
 * ``bench-3.rst``: top bench bookkeeping, and one more mutant caught
@@ -226,3 +237,4 @@ Records
 * ``checks-2.rst``: own checks on the final tile
 * ``checks-3.rst``: own checks on the final top, and flat timing
 * ``checks-4.rst``: the top's power report, virus against workload
+* ``checks-5.rst``: the tile's own checks on the new machine
