@@ -85,23 +85,36 @@ proc set_tile_latency {} {
     puts [format "ideal latency of %.1f ps on %d top clock pins" $insertion [llength $pins]]
 }
 
-# The registers reached from a stream port through buffers alone, by name.
+# The registers that a stream port reaches through combinational cells, by
+# name: the registers on port paths whose clock spread sign-off judges. The
+# walk stops at registers, clock gates and macros, and after eight cells.
 proc stream_port_registers {} {
     set flops {}
+    set seen {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {![regexp {^st_} [$bterm getName]]} continue
-        set nets [list [$bterm getNet]]
+        set nets [list [list [$bterm getNet] 0]]
         while {[llength $nets]} {
-            set net [lindex $nets 0]
+            lassign [lindex $nets 0] net depth
             set nets [lrange $nets 1 end]
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[regexp {^(BUF|HB)} $master]} {
-                    lappend nets [[$inst findITerm Y] getNet]
-                } elseif {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
-                    dict set flops [$inst getName] $inst
+                set master [$inst getMaster]
+                set name [$master getName]
+                if {[regexp {^(SDFH|DFF)} $name]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} {
+                        dict set flops [$inst getName] $inst
+                    }
+                    continue
+                }
+                if {[$master isBlock] || [regexp {^(ICG|DHL|DLL)} $name] || $depth >= 8} continue
+                if {[dict exists $seen [$inst getName]]} continue
+                dict set seen [$inst getName] 1
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [list [$out getNet] [expr {$depth + 1}]]
+                    }
                 }
             }
         }
