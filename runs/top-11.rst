@@ -66,6 +66,67 @@ SRAM clock lead, stream 1  66 ps               61 ps
 cells                      41,310              41,244
 =========================  ==================  ==================
 
-The run stopped at the tree: this layout was not taken to hold repair,
-global route or beyond in this session, so its timing after repair is not
-known. ``top-10`` was routed on the earlier tree.
+Global route, first branch
+--------------------------
+
+The same database through hold repair and global route with repair
+(``cts_repair.tcl``, ``route.tcl``, 4 threads)::
+
+    GLOBAL ROUTE
+    worst slack max -241.9
+    tns max -82216.3
+    worst slack min -20.6
+    REPAIRED AT GLOBAL ROUTE
+    worst slack max 0.1
+    tns max 0.0
+    worst slack min -33.7
+    cells 50196, SLVT 5.0%
+    port registers: 512, worst -16.8 ps at SS and -3.9 ps at FF from the mean (628.0, 334.0); 0 over 44.45 ps
+
+Setup met after repair (``top-10``: -26.0 ps), with no overflow (582,327
+um of wire). Hold got worse, and its worst path shows why::
+
+    Startpoint: st_valid[63] (input port clocked by clk)
+    Endpoint: u_ingress.in_valid[63]$_SDFF_PN0_
+    ...
+     335.6  335.6   clock network delay (propagated)
+     ...
+     476.9  476.9   clock network delay (propagated)
+    ...
+            -33.7   slack (VIOLATED)
+
+``in_valid`` is reached from its port through an AND gate, not through
+buffers alone, so it was not among the branch's 512 registers: it stayed on
+the main tree, whose few sinks left in the strip now hang on long branches,
+143 ps after the mean at FF. Sign-off counts 620 registers on port paths.
+``stream_port_registers`` (``flow/top/setup.tcl``) now walks through any
+combinational cell (up to eight) and finds 616 on the placed database.
+
+Second branch, all registers on port paths
+------------------------------------------
+
+The tree stage again on the placed database of ``top-10`` (commit c721303),
+then hold repair and global route, six threads, in ``build/top_strip2``::
+
+    stream-input registers off the tree: 616
+    strip branch: 616 registers, 32 leaf buffers, depth 5, x 4.987022727272726 um
+    strip balanced: registers 600.5 ps, strip 605.4 ps at SS; registers 322.0 ps, strip 326.8 ps at FF
+    stream 0 SRAM clock on clk_regs, 62 ps ahead of its ring registers
+    stream 1 SRAM clock on delaynet_37_clk, 61 ps ahead of its ring registers
+    stream 6 SRAM clock on clknet_1_1_1_clk, 47 ps ahead of its ring registers
+    stream 7 SRAM clock on clk_gates_delay_0_net, 41 ps ahead of its ring registers
+    port registers: 616, worst +5.0 ps at SS and +5.2 ps at FF from the mean (602.8, 323.1); 0 over 44.45 ps
+
+After the tree's hold repair::
+
+    [INFO RSZ-0046] Found 8731 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 9608 hold buffers.
+    AFTER THE TREE
+    worst slack max -232.3
+    tns max -79711.1
+    worst slack min 8.2
+    cells 50837, SLVT 4.6%
+    port registers: 616, worst +4.9 ps at SS and +5.1 ps at FF from the mean (602.9, 323.1); 0 over 44.45 ps
+
+Hold repair now ends within its margin, where ``top-10``'s stopped 25.9 ps
+short, but it took 9,608 delay cells against 1,532.
