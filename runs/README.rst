@@ -206,6 +206,15 @@ utilization over the core.
      - 0
      - 2,816 after the second iteration
      - 93,779 um2 with macros, 76%, 50,423 cells
+   * - ``top-11``
+     - top, stream-input registers on a branch of their own
+     - global route, repaired (not routed)
+     - -76.7 at global route (+0.1 with the first, 512-register branch)
+     - -4,595
+     - -1.5
+     - 0
+     - n/a
+     - 51,557 cells
 
 Records
 -------

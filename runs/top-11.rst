@@ -130,3 +130,62 @@ After the tree's hold repair::
 
 Hold repair now ends within its margin, where ``top-10``'s stopped 25.9 ps
 short, but it took 9,608 delay cells against 1,532.
+
+Abstract, fill and GDS: a smoke test of the scripts
+---------------------------------------------------
+
+With no routed top, the chain after detailed routing was run once on a DEF
+written from ``top-10``'s global-route database, to see that the scripts
+run on the final tile views: ``flow/top/abstract.tcl``
+(``TOP_ABSTRACT_FROM=5_route``), ``flow/top/final.tcl`` and
+``flow/top/gds.py`` with the tile's GDS, in ``build/top_smoke``. Each ended
+without error; the final stage renamed the four ``scan_out`` link nets and
+KLayout wrote the merged GDS. The database has no wires, so nothing of it is
+a result.
+
+Second branch at global route
+-----------------------------
+
+::
+
+    GLOBAL ROUTE
+    worst slack max -257.8
+    tns max -131758.8
+    worst slack min -28.3
+    REPAIRED AT GLOBAL ROUTE
+    worst slack max -76.7
+    tns max -4595.1
+    worst slack min -1.5
+    cells 51557, SLVT 5.3%
+    port registers: 616, worst -12.2 ps at SS and -4.8 ps at FF from the mean (626.2, 337.6); 0 over 44.45 ps
+
+No overflow (587,894 um of wire). The worst setup path after repair is
+skew in the main tree, not the branch::
+
+    Startpoint: g_stream[7].u_config.select[6]$_DFF_P_
+    Endpoint: g_stream[2].u_capture.count[1]$_SDFF_PP0_
+     618.5  618.5   clock network delay (propagated)
+     519.7 1408.7   clock network delay (propagated)
+            -76.7   slack (VIOLATED)
+
+stream 2's capture registers clock about 80 ps before the mean, 99 ps
+before the launching register; the clock gate enables of stream 2
+(``u_drop_gate``, ``u_miss_gate``) follow at -70.9 and -66.8 ps.
+
+==========================  ============  ============  ============
+At global route, repaired   ``top-10``    first branch  all 616
+==========================  ============  ============  ============
+setup, SS                   -26.0 ps      +0.1 ps       -76.7 ps
+TNS                         -709 ps       0             -4,595 ps
+hold, FF                    -21.1 ps      -33.7 ps      -1.5 ps
+port registers over 44 ps   268           0 (of 512)    0 (of 616)
+cells                       50,423        50,196        51,557
+overflow                    0             0             0
+==========================  ============  ============  ============
+
+The branch closes port skew and, with every register on port paths on it,
+hold; the main tree that is left has a region 80 to 100 ps early that the
+setup repair can't recover. That is the next thing to read, on this
+database, before any detailed route: the tree's arrivals by region, and
+whether the tree builder's balance (and the gated branches' delay) holds
+once the strip's sinks are gone. Nothing of this run was routed.

@@ -37,8 +37,10 @@ then built afresh with the ECO's fixes in its own stages (`top-10`): it
 reached global route with no overflow at -26.0 ps setup and -21.1 ps hold
 (flow estimates), and its detailed route was killed for lack of memory in
 its second iteration, beside the tile's route and a CI run. The tree stage
-now gives the stream-input registers a branch of their own (`top-11`),
-which took their clock spread from +98.5 to +3.5 ps at SS at the tree.
+now gives the registers on stream-port paths a branch of their own
+(`top-11`): at global route no port register is over the 44.45 ps port
+skew limit (268 before) and hold is -1.5 ps, but setup is -76.7 ps on a
+region of the main tree that clocks early, which is the next thing to read.
 So at this commit no routed top has been built from the repository; each
 known miss is a row of `signoff/pending`. RTL freeze is declared in
 `doc/plan.rst`. Figures come from the runs named in the table; the records
@@ -100,8 +102,10 @@ Open (each in `signoff/pending` where sign-off or an own check reports it):
   already; the rework is in the tree (gates' clock later) or the RTL.
 * Top hold and port skew: the stream-input registers clocked 99 ps late at
   SS on `top-8`'s tree; `top-9` mended that one database by ECO, and the
-  tree stage now builds them a branch of their own (`top-11`), not yet
-  routed or signed off.
+  tree stage now builds them a branch of their own (`top-11`: within 12.2 ps
+  of the mean at global route, hold -1.5 ps), not yet routed or signed off.
+  With it the main tree leaves stream 2's capture registers about 80 ps
+  early, and setup at global route is -76.7 ps (`runs/top-11.rst`).
 * Top slew: one pin over (0.342 ns against 0.32) after the ECO (`top-9`);
   the rebuilt top carries the ECO's fanout limit and a slew margin in its
   own stages.
