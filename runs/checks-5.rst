@@ -14,5 +14,5 @@ Output::
     CHECK util_tile PASS 51.3% (-0.7 points against 52%, tolerance 2)
 
 The same results as ``checks-2``. The top's own checks, flat timing and its
-IR maps were not run again: no routed top was built in this session
+IR maps were not run again: no routed top was built on the new machine
 (``top-10``).

@@ -89,6 +89,6 @@ memory::
     Out of memory: Killed process 17213 (openroad.bin) total-vm:27613164kB, anon-rss:27047540kB, ...
 
 (``top-7`` had 17,493 and 2,582 violations after the same iterations.)
-The session had too little time left for another route of about 2.5 hours,
+There was too little time left for another route of about 2.5 hours,
 so this top stops at global route. The top's detailed route needs the
 machine's memory to itself: no CI run or second route beside it.

@@ -43,8 +43,8 @@ free tree nets that arrive early enough, when the path gives less than the
 Result at the tree
 ------------------
 
-The tree stage alone (``4_1_cts_tree.odb``), on the placed database of
-``top-10``, 4 threads, in ``build/top_strip``::
+The tree stage alone (``4_1_cts_tree.odb``, commit 3213a41), on the placed
+database of ``top-10``, 4 threads, in ``build/top_strip``::
 
     strip branch: 512 registers, 16 leaf buffers, depth 4, x 4.763074218749996 um
     strip balance 0: registers 591.4 ps, strip 314.7 ps at SS
