@@ -630,11 +630,12 @@ and the M6 pairs 12% of the M6 tracks. The crossbar columns are the hot spot.
 Extra straps and vias there take M5 and M6 tracks that the crossbar needs, so
 their pitch is set from the IR map and the congestion map together.
 
-The top grid has M7 vertical straps over the whole die (10.8 um pitch), which
-land on the tiles' M6 pins, and an M8 horizontal mesh (1.6 um straps at
-10 um pitch). VDD bumps lie on a 50 um square grid and VSS bumps on the same
-grid offset by 25 um in x and y. The grid is centred on the die and keeps a
-16 um pad inside it, which gives about 40 bumps of each net. Under every bump
+The top grid has M7 vertical straps over the whole die (0.544 um at 5.4 um
+pitch), which land on the tiles' M6 pins, and an M8 horizontal mesh (1.6 um
+straps at 5.0 um pitch). The first plan had 10.8 and 10 um. VDD bumps lie on a 50 um
+square grid and VSS bumps on the same grid offset by 25 um in x and y. The
+grid is centred on the die and keeps a 16 um pad inside it, which gives 44 VDD
+and 33 VSS bumps on the frozen outline. Under every bump
 column run four M9 straps of its net, 1.6 um wide and 13.6 um across, so that
 the pad lands on all four. Sign-off is fed at points on the M9 straps under
 the bumps.
