@@ -99,6 +99,8 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/final.inputs
 	klayout -zz -r flow/tile/gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd vt="$(TILE_VT)" \
 		-rd def_path=$(TILE_BUILD)/6_final.def -rd out=$@ > $(TILE_BUILD)/logs/6_gds.log 2>&1
 
+$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v: $(TILE_BUILD)/6_final.gds ;
+
 # VIEWS FOR THE TOP
 # Each corner's Liberty is written in a session of its own, because with
 # several corners loaded the fast view gets the slow clock to output.
@@ -114,6 +116,8 @@ $(TILE_VIEWS)/trg_tile.lef: $(TILE_BUILD)/views.inputs
 			openroad -exit -no_init -threads $(TILE_THREADS) \
 			-log $(TILE_BUILD)/logs/7_views_$$corner.log flow/tile/views.tcl || exit 1; \
 	done
+
+$(addprefix $(TILE_VIEWS)/trg_tile,_slow.lib _typical.lib _fast.lib .v .sdc): $(TILE_VIEWS)/trg_tile.lef ;
 
 # Early views of the globally routed tile, with estimated wires, so that
 # the top's layout can start while the tile is routed in detail. The top's

@@ -49,7 +49,8 @@ $(eval $(call top_stamp,synth,flow/top/config.mk design.json $(TOP_RTL)))
 
 top-synth: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
+# Only the tile's ports matter here, so its views order the run and are no input.
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs | $(TILE_LIB_SLOW) $(TILE_LEF)
 	rm -rf $(TOP_ORFS)
 	mkdir -p $(TOP_BUILD)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_ORFS) \
@@ -165,6 +166,8 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/final.inputs
 		-rd def_path=$(TOP_BUILD)/6_final.def -rd tile_lef=$(TILE_LEF) -rd tile_gds=$(TILE_GDS) \
 		-rd out=$@ > $(TOP_BUILD)/logs/6_gds.log 2>&1
 
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.gds ;
+
 # HAND-OFF VIEWS
 # As for the tile: one session a corner.
 TOP_VIEWS := $(TOP_BUILD)/views
@@ -179,6 +182,8 @@ $(TOP_VIEWS)/trg_top.lef: $(TOP_BUILD)/views.inputs
 			openroad -exit -no_init -threads $(TOP_THREADS) \
 			-log $(TOP_BUILD)/logs/7_views_$$corner.log flow/top/views.tcl || exit 1; \
 	done
+
+$(addprefix $(TOP_VIEWS)/trg_top,_slow.lib _typical.lib _fast.lib .v): $(TOP_VIEWS)/trg_top.lef ;
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed database.
