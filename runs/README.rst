@@ -286,3 +286,4 @@ Records
 * ``checks-3.rst``: own checks on the final top, and flat timing
 * ``checks-4.rst``: the top's power report, virus against workload
 * ``checks-5.rst``: the tile's own checks on the new machine
+* ``hotspots-1.rst``: hot spots of the virus IR maps at both levels, and the margin of their sum

@@ -71,6 +71,13 @@ CASES = tests/cases
 FLAT_CASE = tclsh scripts/flat_timing.tcl -top_netlist $(CASES)/flat_timing_top.v -tile_netlist $(CASES)/flat_timing_tile.v \
 	-top_spef $(CASES)/flat_timing_top.spef -tile_spef $(CASES)/flat_timing_tile.spef -build $(SELFTEST)/flat
 
+# Two hot bins that touch only at a corner make one region. _101_ drives a register of u_alpha from two of u_beta,
+# and it and _102_ behind it belong to u_alpha, though _102_ also drives two scan inputs of u_beta. _104_ drives
+# only a port and takes u_beta from its neighbours. g_spare1 is turned and reaches up into region 1, g_spare0
+# is not and only touches its edge.
+HOTSPOT_CASE = python3 scripts/ir_hotspots.py --power $(CASES)/ir_hotspots_power.tcl --def $(CASES)/ir_hotspots_case.def \
+	--lef $(CASES)/ir_hotspots_case.lef --bin-um 5 --name ir_hotspots_case --json $(SELFTEST)/ir-hotspots.json
+
 checks-selftest: power-report-selftest
 	scripts/expect.sh FAIL 'UNKNOWN eg_trig' \
 		python3 scripts/fourstate.py tile $(CASES)/fourstate_tile_bad.v --build $(SELFTEST)/fourstate
@@ -108,6 +115,26 @@ checks-selftest: power-report-selftest
 		-tile_lib $(CASES)/views_check_tile_unclocked.lib \
 		-tile_netlist $(CASES)/flat_timing_tile.v -tile_spef $(CASES)/flat_timing_tile.spef \
 		-signoff $(CASES)/views_check_signoff.json -build $(SELFTEST)/views
+	scripts/expect.sh PASS 'CHECK ir_hotspots_case PASS 2 regions, 75\.0 um2 .* above 3\.00 mV; worst 4\.00 mV, 99th percentile 4\.00 mV$$' \
+		$(HOTSPOT_CASE) --voltage $(CASES)/ir_hotspots_voltage.csv --current $(CASES)/ir_hotspots_current.csv
+	scripts/expect.sh PASS '^1 +0\.0,0\.0 10\.0,10\.0 +50\.0 +4\.00 +3\.22 +0\.155 +6 of 7' \
+		$(HOTSPOT_CASE) --voltage $(CASES)/ir_hotspots_voltage.csv --current $(CASES)/ir_hotspots_current.csv
+	scripts/expect.sh PASS 'worst at clkbuf_0_clk \(BUFx12_ASAP7_75t_L\) 1\.00, 1\.00, 0\.80 um from a rail via; largest segment M5-M6 0\.300 mA; over g_spare1$$' \
+		$(HOTSPOT_CASE) --voltage $(CASES)/ir_hotspots_voltage.csv --current $(CASES)/ir_hotspots_current.csv
+	scripts/expect.sh PASS '^ +clock tree buffers 1 \(0\.100 mA\); logic u_alpha 3 \(0\.040 mA\); clock gates 1 \(0\.010 mA\); hold' \
+		$(HOTSPOT_CASE) --voltage $(CASES)/ir_hotspots_voltage.csv --current $(CASES)/ir_hotspots_current.csv
+	scripts/expect.sh PASS '^ +SRAM 1 \(2\.000 mA\); logic u_beta 1 \(0\.010 mA\); repair and port buffers 1 \(0\.010 mA\)$$' \
+		$(HOTSPOT_CASE) --voltage $(CASES)/ir_hotspots_voltage.csv --current $(CASES)/ir_hotspots_current.csv
+	scripts/expect.sh PASS 'worst at g_ram\.u_ram \(fakeram_256x128\) 17\.50, 2\.50; largest segment M4 1\.000 mA; over g_ram\.u_ram$$' \
+		$(HOTSPOT_CASE) --voltage $(CASES)/ir_hotspots_voltage.csv --current $(CASES)/ir_hotspots_current.csv
+	scripts/expect.sh FAIL 'unreadable row at line 5 of \S+/ir_hotspots_voltage_unread.csv' \
+		$(HOTSPOT_CASE) --voltage $(CASES)/ir_hotspots_voltage_unread.csv --current $(CASES)/ir_hotspots_current.csv
+	scripts/expect.sh FAIL 'ir_hotspots_current_nocolumn.csv has no column Current' \
+		$(HOTSPOT_CASE) --voltage $(CASES)/ir_hotspots_voltage.csv --current $(CASES)/ir_hotspots_current_nocolumn.csv
+	scripts/expect.sh FAIL 'line 7 of \S+/ir_hotspots_voltage_extra.csv has more fields than the header' \
+		$(HOTSPOT_CASE) --voltage $(CASES)/ir_hotspots_voltage_extra.csv --current $(CASES)/ir_hotspots_current.csv
+	scripts/expect.sh FAIL 'line 4 of \S+/ir_hotspots_current_extra.csv has more fields than the header' \
+		$(HOTSPOT_CASE) --voltage $(CASES)/ir_hotspots_voltage.csv --current $(CASES)/ir_hotspots_current_extra.csv
 
 # HAND-OFF VIEWS
 # The top's netlist with the tile's LEF and Liberty views, the SRAM's and the top's SPEF, timed in OpenROAD in the
@@ -178,6 +205,32 @@ IR_TOP_RUN ?= build/signoff/trg_top
 ir-maps-top:
 	python3 scripts/ir_map.py $(IR_TOP_RUN)/ir/VDD.voltage.csv runs/top_ir_vdd.png --limit-pct 1.9
 	python3 scripts/ir_map.py $(IR_TOP_RUN)/ir/VSS.voltage.csv runs/top_ir_vss.png --ground --limit-pct 1.9
+
+# IR HOT SPOTS
+# Regions of bins above 75% of the level's worst drop, with what they hold, from a sign-off run's map, its
+# instance power and the DEF it exported of the layout it analysed. Tile bins are 5.4 um, the pitch of its
+# M5 straps and M6 pins, so each bin holds one span between feeds. Top bins are 10 um, a fifth of the
+# 50 um bump pitch and two pitches of its M7 and M8 straps.
+IR_HOTSPOTS = python3 scripts/ir_hotspots.py
+IR_TOP_LEFS ?= $(TILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+.PHONY: ir-hotspots-tile ir-hotspots-top
+
+ir-hotspots-tile:
+	$(IR_HOTSPOTS) --voltage $(IR_TILE_RUN)/ir/VDD.voltage.csv --current $(IR_TILE_RUN)/ir/VDD.current.csv \
+		--power $(IR_TILE_RUN)/ir/VDD.tcl --def $(IR_TILE_RUN)/layout/final.def --bin-um 5.4 \
+		--name ir_hotspots_tile_vdd --json $(CHECKS_BUILD)/ir-hotspots-tile/VDD.json
+	$(IR_HOTSPOTS) --voltage $(IR_TILE_RUN)/ir/VSS.voltage.csv --current $(IR_TILE_RUN)/ir/VSS.current.csv \
+		--power $(IR_TILE_RUN)/ir/VSS.tcl --def $(IR_TILE_RUN)/layout/final.def --bin-um 5.4 --ground \
+		--name ir_hotspots_tile_vss --json $(CHECKS_BUILD)/ir-hotspots-tile/VSS.json
+
+ir-hotspots-top:
+	$(IR_HOTSPOTS) --voltage $(IR_TOP_RUN)/ir/VDD.voltage.csv --current $(IR_TOP_RUN)/ir/VDD.current.csv \
+		--power $(IR_TOP_RUN)/ir/VDD.tcl --def $(IR_TOP_RUN)/layout/final.def --lef $(IR_TOP_LEFS) --bin-um 10 \
+		--name ir_hotspots_top_vdd --json $(CHECKS_BUILD)/ir-hotspots-top/VDD.json
+	$(IR_HOTSPOTS) --voltage $(IR_TOP_RUN)/ir/VSS.voltage.csv --current $(IR_TOP_RUN)/ir/VSS.current.csv \
+		--power $(IR_TOP_RUN)/ir/VSS.tcl --def $(IR_TOP_RUN)/layout/final.def --lef $(IR_TOP_LEFS) --bin-um 10 --ground \
+		--name ir_hotspots_top_vss --json $(CHECKS_BUILD)/ir-hotspots-top/VSS.json
 
 # ROUTED LAYOUT PICTURES
 # Metal layers only, from each level's final GDS.

@@ -35,35 +35,59 @@ def fail(message):
 
 
 # INPUT
-def read_drops(path, supply, ground):
-    points = []
+class InputError(Exception):
+    pass
+
+
+# Rows of (instance, x, y, drop) from NET.voltage.csv, in um and V. With named, each row must carry its
+# instance and all rows the same terminal net.
+def read_voltages(path, supply, ground, named=False):
+    rows = []
     net = None
+    needed = {"X location", "Y location", "Voltage"} | ({"Instance", "Terminal"} if named else set())
     try:
         with open(path, newline="") as table:
             reader = csv.DictReader(table)
-            missing = {"X location", "Y location", "Voltage"} - set(reader.fieldnames or [])
+            missing = needed - set(reader.fieldnames or [])
             if missing:
-                fail(f"{path} has no column {', '.join(sorted(missing))}")
+                raise InputError(f"{path} has no column {', '.join(sorted(missing))}")
             for row in reader:
+                if None in row:
+                    raise InputError(f"line {reader.line_num} of {path} has more fields than the header")
                 try:
                     x = float(row["X location"])
                     y = float(row["Y location"])
                     volts = float(row["Voltage"])
                 except (TypeError, ValueError) as error:
-                    fail(f"unreadable row at line {reader.line_num} of {path}: {error}")
+                    raise InputError(f"unreadable row at line {reader.line_num} of {path}: {error}")
                 if not all(math.isfinite(value) for value in (x, y, volts)):
-                    fail(f"non-finite value at line {reader.line_num} of {path}")
+                    raise InputError(f"non-finite value at line {reader.line_num} of {path}")
                 drop = volts if ground else supply - volts
                 # A drop beyond half the supply means the wrong rail or a missing --ground.
                 if not -0.01 * supply <= drop <= 0.5 * supply:
-                    fail(f"drop of {1000 * drop:.1f} mV at line {reader.line_num} of {path} is not a drop on this rail")
+                    raise InputError(f"drop of {1000 * drop:.1f} mV at line {reader.line_num} of {path} "
+                                     "is not a drop on this rail")
+                instance = row.get("Instance")
+                if named:
+                    if not instance or not row["Terminal"]:
+                        raise InputError(f"no instance or terminal at line {reader.line_num} of {path}")
+                    if net is not None and row["Terminal"] != net:
+                        raise InputError(f"line {reader.line_num} of {path} is on {row['Terminal']}, not {net}")
                 net = net or row.get("Terminal")
-                points.append((x, y, drop))
+                rows.append((instance, x, y, drop))
     except (OSError, UnicodeDecodeError, csv.Error) as error:
-        fail(f"cannot read {path}: {error}")
-    if not points:
-        fail(f"no points in {path}")
-    return net or "rail", points
+        raise InputError(f"cannot read {path}: {error}")
+    if not rows:
+        raise InputError(f"no points in {path}")
+    return net or "rail", rows
+
+
+def read_drops(path, supply, ground):
+    try:
+        net, rows = read_voltages(path, supply, ground)
+    except InputError as error:
+        fail(str(error))
+    return net, [(x, y, drop) for _, x, y, drop in rows]
 
 
 # COLOURS
