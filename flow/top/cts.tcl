@@ -228,6 +228,51 @@ set west_nets [h_tree clk_west $strip_x $strip_ys $west_net]
 # The shared logic hangs from the port buffer. Each group root feeds a
 # gates half and a free half; the SRAM clock comes off the stream root
 # through a buffer of its own, so that the long wire loads no tree net.
+# The tree builder takes clock gates for macros and put up to 16 of them on
+# one leaf buffer 40 um away, 94 ps from its input (stream 1 in top-14's
+# first tree). A gates half is built here instead: its gates are bisected by
+# position into parts of at most four, each driven by a buffer at its middle,
+# and so on up to the half's root. The free halves are left to the tree
+# builder.
+proc gate_tree {prefix root_net iterms} {
+    set items [lmap iterm $iterms {concat $iterm [[$iterm getInst] getLocation]}]
+    set level 0
+    while {[llength $items] > 4} {
+        set next {}
+        set index 0
+        foreach part [bisect $items 4] {
+            set x [mean [lmap item $part {lindex $item 1}]]
+            set y [mean [lmap item $part {lindex $item 2}]]
+            set name ${prefix}_tree_${level}_[incr index]
+            set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master $name]
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+            $inst setPlacementStatus PLACED
+            set out [odb::dbNet_create [ord::get_db_block] ${name}_net]
+            $out setSigType CLOCK
+            [$inst findITerm Y] connect $out
+            foreach item $part {
+                [lindex $item 0] connect $out
+            }
+            lappend next [list [$inst findITerm A] [expr {round($x)}] [expr {round($y)}]]
+        }
+        set items $next
+        incr level
+    }
+    foreach item $items {
+        [lindex $item 0] connect $root_net
+    }
+}
+
+proc half_loads {half root root_net iterms} {
+    if {$half eq "gates"} {
+        gate_tree $root $root_net $iterms
+    } else {
+        foreach iterm $iterms {
+            $iterm connect $root_net
+        }
+    }
+}
+
 set roots {}
 foreach stream [dict keys $tiles] row_net $row_nets strip_tap $west_nets {
     set pin [[dict get $tiles $stream] findITerm clk]
@@ -247,9 +292,7 @@ foreach stream [dict keys $tiles] row_net $row_nets strip_tap $west_nets {
     foreach half {gates free} {
         set group "stream $stream $half"
         set half_net [clock_buffer clk_stream_${stream}_$half $buffer_master {*}[group_centre $group] $stream_net]
-        foreach iterm [dict get $groups $group] {
-            $iterm connect $half_net
-        }
+        half_loads $half clk_stream_${stream}_$half $half_net [dict get $groups $group]
         dict set roots $group clk_stream_${stream}_$half
     }
 }
@@ -258,18 +301,16 @@ lassign [group_centre "shared free"] x y
 set shared_net [clock_buffer clk_shared $buffer_master $x $y $port_net]
 foreach half {gates free} {
     set half_net [clock_buffer clk_shared_$half $buffer_master {*}[group_centre "shared $half"] $shared_net]
-    foreach iterm [dict get $groups "shared $half"] {
-        $iterm connect $half_net
-    }
+    half_loads $half clk_shared_$half $half_net [dict get $groups "shared $half"]
     dict set roots "shared $half" clk_shared_$half
 }
 
 # GROUP TREES
-# The tree builder balances each group's registers and gates under its
-# root. The gates drive their clusters directly.
+# The tree builder balances each free half's and strip row's registers under
+# its root. The gates drive their clusters directly.
 set tree_nets [list ro_clk]
 dict for {group root} $roots {
-    if {![string match "tile *" $group]} {
+    if {![string match "tile *" $group] && ![string match "* gates" $group]} {
         lappend tree_nets ${root}_net
     }
 }
@@ -287,6 +328,31 @@ dict for {stream sram} $srams {
     [$sram findITerm clk] connect [clock_buffer clk_sram_$stream $buffer_master \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [[$root findITerm Y] getNet]]
 }
+
+# FAR SINKS
+# The tree builder leaves a few registers on a leaf net whose other sinks
+# stand about 100 um away, and their clock slew reached 82 ps at TT against
+# 60 ps (top-12). Those sinks get a buffer halfway along the wire to them.
+set far_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set far [far_clock_sinks $net 80.0]
+    if {![llength $far]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [pin_centre $iterm] driver_x driver_y
+        }
+    }
+    set xs [lmap iterm $far {lindex [pin_centre $iterm] 0}]
+    set ys [lmap iterm $far {lindex [pin_centre $iterm] 1}]
+    set out [clock_buffer clk_far_[incr far_count] $delay_master \
+        [expr {($driver_x + [mean $xs]) / 2}] [expr {($driver_y + [mean $ys]) / 2}] $net]
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $out
+    }
+}
+puts "far clock sinks: $far_count buffers"
 estimate_parasitics -placement
 
 # Each register's group is the first group root up its clock path.
@@ -325,7 +391,21 @@ proc group_arrival {group pins corner} {
         set tile_insertion [expr {$corner eq "slow" ? $::insertion : $::insertion_fast}]
         return [expr {[pin_arrival $tile_pin $corner] + $tile_insertion}]
     }
+    if {[string match "* gates" $group]} {
+        return [gates_arrival $pins $property]
+    }
     mean [lmap pin $pins {get_property $pin $property}]
+}
+
+# A gates half is placed by the 80th percentile of its gates' register means,
+# so that its early gates, which the gate balance delays, don't set its root.
+proc gates_arrival {pins property} {
+    set by_gate {}
+    foreach pin $pins {
+        dict lappend by_gate [[[sta::sta_to_db_pin $pin] getNet] getName] [get_property $pin $property]
+    }
+    set means [lsort -real [lmap {gate arrivals} $by_gate {mean $arrivals}]]
+    lindex $means [expr {int(0.8 * ([llength $means] - 1))}]
 }
 
 proc group_arrivals {corner} {
@@ -346,9 +426,9 @@ proc group_arrivals {corner} {
 # chain of BUFx4 ahead of its root, to within a stage (about 20 ps). The
 # first buffer of a chain measures the stage, then the chain grows by the
 # whole stages that the gap needs.
-proc delay_ahead {root count} {
+proc delay_ahead {root count {pin A}} {
     set inst [[ord::get_db_block] findInst $root]
-    set input [$inst findITerm A]
+    set input [$inst findITerm $pin]
     set net [$input getNet]
     lassign [$inst getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
@@ -363,10 +443,36 @@ proc delay_ahead {root count} {
 set delay_index 0
 set stages {}
 set arrivals [group_arrivals slow]
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+# A gates half whose tree came out uneven can lie past the others, and the
+# gate balance below can only delay gates, so the target is the latest of the
+# other groups.
+set target [tcl::mathfunc::max {*}[dict values [dict filter $arrivals key {* free} {tile *} {strip *}]]]
 dict for {group arrival} $arrivals {
     puts [format "natural %-16s %7.1f ps at SS" $group $arrival]
 }
+
+# Delay that all groups under one root need goes ahead of that root, where
+# their registers share it. Each chain buffer is derated apart on the launch
+# and the capture side of a path between two groups that it doesn't serve
+# alone: in top-12 the shared halves' own chains of 9 and 11 buffers cost a
+# path between them 19 ps of pessimism.
+set common_stage 25.0
+set parents {}
+foreach stream [dict keys $tiles] {
+    dict set parents clk_stream_$stream [list "stream $stream gates" "stream $stream free"]
+}
+dict set parents clk_shared {"shared gates" "shared free"}
+dict set parents clk_west [lmap stream [dict keys $tiles] {list strip $stream}]
+dict for {parent children} $parents {
+    set gap [tcl::mathfunc::min {*}[lmap child $children {expr {$target - [dict get $arrivals $child]}}]]
+    set count [expr {int(($gap - 10.0) / $common_stage)}]
+    if {$count < 1} continue
+    delay_ahead $parent $count
+    puts [format "common delay: %d buffers ahead of %s" $count $parent]
+}
+estimate_parasitics -placement
+set arrivals [group_arrivals slow]
+
 for {set round 0} {$round < 6} {incr round} {
     set late 0
     dict for {group arrival} $arrivals {
@@ -396,6 +502,60 @@ for {set round 0} {$round < 6} {incr round} {
     set added {}
 }
 puts "balance: $delay_index delay buffers"
+
+# GATE BALANCE
+# The tree builder balances a gates half on the gates' clock pins, not on
+# their registers, and one half came out with its gates spread over 84 ps
+# (stream 1 in top-12). Each gate whose registers come more than 10 ps ahead
+# of the target gets a chain of BUFx4 ahead of its clock pin. The first
+# round gives each early gate one buffer and measures the stage, which is
+# then held: a stage measured while the neighbours move can come out near
+# zero (top-13).
+proc gate_means {corner} {
+    set means {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[string match u_readout* [$inst getName]]} continue
+        set arrivals {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend arrivals [pin_arrival $iterm $corner]
+            }
+        }
+        if {[llength $arrivals]} {
+            dict set means [$inst getName] [mean $arrivals]
+        }
+    }
+    return $means
+}
+
+set gate_stage 0
+set gate_buffers 0
+set chains {}
+for {set round 0} {$round < 4} {incr round} {
+    set before [gate_means slow]
+    set added {}
+    dict for {gate arrival} $before {
+        set gap [expr {$target - $arrival}]
+        set count [expr {$gate_stage ? int(($gap - 3.0) / $gate_stage) : ($gap >= 12.0)}]
+        set count [expr {min($count, 10 - ([dict exists $chains $gate] ? [dict get $chains $gate] : 0))}]
+        if {$count < 1} continue
+        delay_ahead $gate $count CLK
+        dict set added $gate $count
+        dict incr chains $gate $count
+        incr gate_buffers $count
+    }
+    puts "gate balance $round: [dict size $added] gates early"
+    if {![dict size $added]} break
+    estimate_parasitics -placement
+    if {!$gate_stage} {
+        set after [gate_means slow]
+        set steps [lsort -real [lmap gate [dict keys $added] {expr {[dict get $after $gate] - [dict get $before $gate]}}]]
+        set gate_stage [expr {min(35.0, max(12.0, [lindex $steps [expr {[llength $steps] / 2}]]))}]
+        puts [format "gate balance: stage %.1f ps" $gate_stage]
+    }
+}
+puts "gate balance: $gate_buffers delay buffers ahead of [dict size $chains] gates"
 detailed_placement
 estimate_parasitics -placement
 
@@ -440,7 +600,7 @@ dict for {stream sram} $srams {
         }
     }
     set lead [expr {$earliest - [pin_arrival [$sram findITerm clk] slow]}]
-    set count [expr {int(($lead - 80.0) / 20.0)}]
+    set count [expr {int(($lead - 80.0) / 25.0)}]
     if {$count > 0} {
         delay_ahead clk_sram_$stream $count
         estimate_parasitics -placement
@@ -461,6 +621,8 @@ puts [format "%-16s %9s %9s" group "SS (ps)" "FF (ps)"]
 foreach group [lsort -dictionary [dict keys $roots]] {
     puts [format "%-16s %9.1f %9.1f" $group [dict get $slow $group] [dict get $fast $group]]
 }
+set spread [lsort -real [dict values [gate_means slow]]]
+puts [format "gates: register means from %.1f to %.1f ps at SS" [lindex $spread 0] [lindex $spread end]]
 
 # TIMING REPAIR
 # The SDC is read again once the tree exists, so that the port budgets count

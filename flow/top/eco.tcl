@@ -172,19 +172,9 @@ set far_limit 80.0
 set far_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set loads [net_loads $net]
-    lassign [pin_xy $driver] driver_x driver_y
-    set far {}
-    foreach iterm $loads {
-        if {![regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
-        lassign [pin_xy $iterm] x y
-        if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $far_limit} {
-            lappend far $iterm
-        }
-    }
-    if {![llength $far] || [llength $far] == [llength $loads]} continue
+    set far [far_clock_sinks $net $far_limit]
+    if {![llength $far]} continue
+    lassign [pin_xy [net_driver $net]] driver_x driver_y
     set out [add_buffer ${prefix}_clock_far_[incr far_count] BUFx4_ASAP7_75t_L \
         [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y] $net]
     move_loads $far $out

@@ -273,3 +273,38 @@ proc report_hold_cells {} {
     }
     puts "hold cells: [dict get $counts functional] functional, [dict get $counts {scan shift}] scan shift, [dict get $counts port] port"
 }
+
+# FAR CLOCK SINKS
+# The register and gate clock pins of a clock net that lie more than limit um
+# (Manhattan) from its driver, unless they are all of its loads.
+proc far_clock_sinks {net limit} {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq ""} {
+        return {}
+    }
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    foreach iterm $loads {
+        if {![regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $limit} {
+            lappend far $iterm
+        }
+    }
+    if {[llength $far] == [llength $loads]} {
+        return {}
+    }
+    return $far
+}
