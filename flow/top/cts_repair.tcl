@@ -5,6 +5,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints constraints/trg_top.sdc
+tile_interface_margin
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG*}
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -308,3 +308,12 @@ proc far_clock_sinks {net limit} {
     }
     return $far
 }
+
+# TILE INTERFACE HOLD
+# Flat timing of both levels found hold from the top's stream registers into
+# a tile's ingress registers 27 ps worse at FF than the top's sign-off on the
+# tile's view (checks-6). The flow's hold repair counts 35 ps more
+# uncertainty at the tiles' clock pins; sign-off keeps the constraint's 8 ps.
+proc tile_interface_margin {} {
+    set_clock_uncertainty -hold 43 [get_pins -of_objects [get_cells -filter "ref_name == trg_tile" *] -filter "name == clk"]
+}
