@@ -527,15 +527,19 @@ sinks from taps of its own:
   the core side of the readout and the reset synchronizers) has one root at
   its centre in channel A, fed from the port buffer.
 
-Under each cluster root and the shared root a gates half and a free half
-get trees of their own from the tree builder. The free half takes the
-registers on ``clk``. The gates half takes the clock gates, and each gate
-is split into one gate per placement cluster of at most 24 registers,
-placed at the middle of the cluster and sized (ICGx4) to drive it without a
-tree behind it. A gate that serves registers in several regions otherwise
-comes far ahead of them, because its own tree sits behind it, and its enable
-loses that lead. Each SRAM clock comes off its stream's cluster root through
-a buffer of its own, so that the long wire to the SRAM loads no tree net.
+Under each cluster root and the shared root hang a gates half and a free
+half. The free half takes the registers on ``clk`` and gets its tree from
+the tree builder. The gates half takes the clock gates, and each gate is
+split into one gate per placement cluster of at most 24 registers, placed
+at the middle of the cluster and sized (ICGx4) to drive it without a tree
+behind it. A gate that serves registers in several regions otherwise comes
+far ahead of them, because its own tree sits behind it, and its enable
+loses that lead. The gates half's tree is built by position: its gates are
+bisected into parts of at most four, each driven by a BUFx12 at its middle,
+and so on up to the half's root. The tree builder takes clock gates for
+macros and hung up to 16 of them on one leaf buffer 40 um away, 94 ps from
+its input. Each SRAM clock comes off its stream's cluster root through a
+buffer of its own, so that the long wire to the SRAM loads no tree net.
 ``ro_clk`` has a tree of its own from the east edge.
 
 Targets
@@ -545,9 +549,21 @@ Every group is brought to the same mean arrival at SS. The tiles set it.
 Their registers see the row tap, the pin buffer and the tile's own
 insertion, which the top reads from the tile's final timing views (the
 middle of the minimum and maximum clock tree paths). The other groups come
-in earlier and get a chain of BUFx4 ahead of their root, to within one
-stage (about 20 ps). A gates half is balanced on its gated registers, not on
-the gates' clock pins, so that the gates come one gate delay ahead.
+in earlier and are delayed by chains of BUFx4 in three steps:
+
+* Delay that every group under one root needs goes ahead of that root: the
+  cluster roots, the shared root and the west spine's root. Registers of
+  those groups then share it, and a path between them pays no OCV on it.
+* Each group gets the rest ahead of its own root, to within one stage
+  (about 25 ps). A gates half is placed by the 80th percentile of its gates'
+  register means, not by the gates' clock pins, so that the gates come one
+  gate delay ahead of their registers.
+* Each gate whose registers still come more than 10 ps ahead of the target
+  gets a chain of its own ahead of its clock pin.
+
+A gates half whose tree comes out uneven can lie past the target, and
+chains can only delay, so the target is the latest of the tiles', the strip
+rows' and the free halves' means.
 
 .. list-table:: Clock targets (run ``top-12``, placement parasitics)
    :header-rows: 1
@@ -589,10 +605,14 @@ With 5% OCV a path pays 5% of the clock insertion that its two registers
 don't share, on each side. The groups share the port buffer only, so a path
 between groups pays about 0.05 x 2 x 580 = 58 ps at SS. A path inside a
 stream, or between a tile and its own capture cluster, shares the trunk down
-to the row tap (about 285 ps) and pays about 0.05 x 2 x 326 = 33 ps. Within
-a group the tree builder keeps the spread to about 30 ps. The gates sit at
-the end of the tree, so a gate's clock comes about 50 ps ahead of its
-registers (the gate's own delay), which its enable path loses.
+to the row tap (about 285 ps) and pays about 0.05 x 2 x 326 = 33 ps. A
+delay chain that two groups each have of their own is paid the same way:
+in ``top-12`` the shared logic's halves had chains of 9 and 11 buffers
+after their split, and a path from the free half into the gates half lost
+19 ps to them, which is why common delay goes ahead of the root. Within a
+group the spread is about 30 ps. The gates sit at the end of the tree, so
+a gate's clock comes about 50 ps ahead of its registers (the gate's own
+delay), which its enable path loses.
 
 Hold cells follow from the spread inside a group and from the short
 register-to-register paths that cross groups. The tree stage's repair
