@@ -609,7 +609,8 @@ to the row tap (about 285 ps) and pays about 0.05 x 2 x 326 = 33 ps. A
 delay chain that two groups each have of their own is paid the same way:
 in ``top-12`` the shared logic's halves had chains of 9 and 11 buffers
 after their split, and a path from the free half into the gates half lost
-19 ps to them, which is why common delay goes ahead of the root. Within a
+about 25 ps to OCV on them (``u_drain``, 9 buffers at 237 ps late against
+11 at 267 ps early), which is why common delay goes ahead of the root. Within a
 group the spread is about 30 ps. The gates sit at the end of the tree, so
 a gate's clock comes about 50 ps ahead of its registers (the gate's own
 delay), which its enable path loses.
