@@ -191,7 +191,8 @@ The clock structure of the plan (section Clocking) was worked through by
 cases from the statement of work and the plan alone, with cell figures
 estimated where the plan gives none (clock-to-output 50 ps at SS and 25 ps
 at FF, cells at 0.55 to 0.60 of their SS delay at FF, wires about the same).
-Rows CK-1 to CK-14 are those cases. The last column names the run or check
+Rows CK-1 to CK-14 are those cases; CK-15 and CK-16 were found later in
+the paths of ``top-12``. The last column names the run or check
 that shows each one.
 
 .. list-table::
@@ -297,3 +298,20 @@ that shows each one.
      - at risk, unchecked
      - none yet
      - none
+   * - CK-15
+     - Delay chains after a split. Each chain buffer that only one side of a
+       path has is derated apart on launch and capture, so two groups under
+       one root with chains of their own lose 5% of both chains on each
+       path between them (about 25 ps for the shared halves in ``top-12``).
+     - fails in ``top-12``
+     - delay common to a root's groups goes ahead of the root
+     - ``top-14`` tree stage (common delay by root), sign-off setup at SS
+   * - CK-16
+     - Clock gates under the tree builder. It takes gates for macros, and in
+       one half hung 16 of them on a leaf buffer 40 um away (94 ps), so the
+       half's gates spread over 84 ps and a balance on its mean left some
+       gates 110 ps early after routing.
+     - fails in ``top-12``
+     - gates halves built by position, four gates a buffer; a chain per
+       early gate against the target
+     - ``top-14`` tree stage (gate register means at SS), sign-off setup
