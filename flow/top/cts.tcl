@@ -44,10 +44,11 @@ proc pin_arrival {iterm corner} {
 # A gate that serves registers across several regions came far ahead of
 # them, since its own tree sat behind it, and its enable missed setup by up
 # to 45 ps (top-9). Each gate is split into one per placement cluster of at
-# most 24 registers, placed at the cluster's middle and sized to drive the
+# most 20 registers, placed at the cluster's middle and sized to drive the
 # cluster without a tree of its own, so that the gate sits at the end of the
-# tree and its clock comes just ahead of its registers.
-set gate_size 24
+# tree and its clock comes just ahead of its registers. With 24 a cluster,
+# two registers saw 60.4 ps of clock slew at TT against 60 ps (top-14).
+set gate_size 20
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 proc bisect {items size} {
     if {[llength $items] <= $size} {

@@ -23,8 +23,12 @@ report_stage "global route"
 # where this repair saw none (top-8).
 set_max_fanout 36 [current_design]
 repair_design -slew_margin 20
-repair_timing -setup -repair_tns 20
-repair_timing -hold -hold_margin 10
+# Setup and hold get margins here. top-14 met both at this stage (0.0 and
+# +9.6 ps) and missed them by 62.5 and 18.6 ps at sign-off, where the long
+# nets between streams came out slower on their routed layers than
+# estimated.
+repair_timing -setup -setup_margin 50 -repair_tns 20
+repair_timing -hold -hold_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_congestion_repair.rpt
