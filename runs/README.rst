@@ -251,6 +251,33 @@ utilization over the core.
      - 0
      - n/a
      - 48,219 cells
+   * - ``top-14``
+     - top, gates trees by position, common delay ahead of each root
+     - global route, detailed route, whole sign-off (29 of 31 pass)
+     - 0.0 at global route; -62.5 (sign-off)
+     - 0; -8,213
+     - +9.6; -18.6 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 46,512 cells
+   * - release 1.0
+     - both levels from a clean checkout, commit 8ada880, ``top-14``'s flow
+     - whole ``make -k -j3 signoff`` in 3 h 23 min; tile PASS, top FAIL (26 pass)
+     - tile +8.4; top -61.8 (sign-off)
+     - top -2,122
+     - tile +3.7; top -19.2 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 46,226 cells
+   * - ``top-15``
+     - top, 50 ps setup and 25 ps hold margin at global route, gates per 20
+     - global route, detailed route, whole sign-off (29 of 31 pass)
+     - +1.3 at global route; -32.9 (sign-off, 22 endpoints)
+     - 0; -240
+     - +18.6; met (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 52,973 cells
 
 Records
 -------
@@ -277,6 +304,9 @@ Records
 * ``top-11.rst``: a clock branch for the stream-input registers, at the tree and at global route
 * ``top-12.rst``: the top clock built to the plan, routed, signed off, and its ECO
 * ``top-13.rst``: a port buffer per branch and a chain per clock gate, judged at global route
+* ``top-14.rst``: gates trees by position and common delay ahead of each root, routed and signed off
+* ``release-1.0.rst``: one ``make signoff`` from a clean checkout at the release commit, timed by stage
+* ``top-15.rst``: margins at the repair after global route, routed and signed off
 * ``bench-1.rst``: the top bench finds the timestamp one cycle early
 * ``bench-2.rst``: three more top runs for the surviving mutants
 * ``bench-3.rst``: top bench bookkeeping, and one more mutant caught

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Stage times of one `make signoff` from the files that it wrote.
 
-usage: stage_table.py BUILD MONITOR_LOG [--runs RUNS_DIR]
+usage: stage_table.py BUILD MONITOR_LOG
 
 A stage ends when its output is written and starts when its input stamp is
-written, or when the stage that it waits for ends. The peak is the largest
+written, or when the stage that it waits for ends. An own check starts with
+the first file in its folder and ends with the last. The peak is the largest
 resident memory of the whole make run (run_monitor.py) while the stage ran,
 so stages that ran side by side share it.
 """
@@ -55,12 +56,12 @@ CHECKS = [
 ]
 
 
-def mtime(path):
+def mtime(path, first=False):
     if path.is_dir():
         times = [p.stat().st_mtime for p in path.rglob("*") if p.is_file()]
         if not times:
             sys.exit(f"stage_table: {path} holds no file")
-        return max(times)
+        return min(times) if first else max(times)
     if not path.exists():
         sys.exit(f"stage_table: {path} is missing")
     return path.stat().st_mtime
@@ -111,9 +112,13 @@ def main():
         ends[name] = end_time
         rows.append((name, start_time, end_time))
     for name, after, folder in CHECKS:
-        rows.append((name, ends[after], mtime(build / folder)))
+        if (build / folder).exists():
+            start_time = max(ends[after], mtime(build / folder, first=True))
+            rows.append((name, start_time, mtime(build / folder)))
+        else:
+            print(f"{name}: no output folder ({folder}), not timed")
 
-    origin = samples[0][0]
+    origin = min(samples[0][0], min(start for _, start, _ in rows))
     print(f"{'stage':24} {'start':>8} {'end':>8} {'wall':>8} {'peak GB':>8}")
     for name, start, end in rows:
         if end < start:
