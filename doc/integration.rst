@@ -566,8 +566,9 @@ abstract remakes the top's layout.
 Final sign-off figures
 ----------------------
 
-The figures of the top in the two subsections below come from the final
-sign-off of the routed top. The tile's figures are final.
+The figures of the top in the two subsections below come from the sign-off
+of release 1.0's routed top, which is not signed off (README). The tile's
+figures are final.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -584,14 +585,17 @@ Clock insertion
 * The shared logic has one root in channel A.
 
 Every group is balanced at SS to the mean arrival at the tiles' registers,
-which is the arrival at the tile pin plus the tile's own insertion. Each
-clock gate is placed at the middle of the registers it drives, and each
-SRAM clock comes at least 60 ps ahead of its ring registers for the SRAM's
-input hold. ``ro_clk`` enters at the east edge at mid height and has a small
-tree of its own for the readout domain.
+which is the arrival at the tile pin plus the tile's own insertion. Delay
+that all groups under one root need sits ahead of that root, so that their
+registers share it. Each clock gate is placed at the middle of the
+registers it drives, and the gates of a capture cluster or of the shared
+logic hang from a tree built by position, four gates a buffer. Each SRAM
+clock comes ahead of its ring registers for the SRAM's input hold.
+``ro_clk`` enters at the east edge at mid height and has a small tree of
+its own for the readout domain.
 
-On the routed top with sign-off's extracted wires (run ``top-12``), the
-mean arrival from the ``clk`` pin is:
+On release 1.0's routed top with sign-off's extracted wires, the arrival
+from the ``clk`` pin (late at SS, early at FF) is:
 
 .. list-table::
    :header-rows: 1
@@ -600,23 +604,27 @@ mean arrival from the ``clk`` pin is:
      - SS
      - FF
    * - tile clock pins
-     - 358 to 381 ps
-     - 211 to 227 ps
+     - 362 to 372 ps
+     - 214 to 221 ps
    * - tile registers (pin and tile insertion)
-     - 602 to 626 ps
-     - 356 to 372 ps
-   * - capture clusters, by stream
-     - 598 to 634 ps
-     - 345 to 357 ps
-   * - shared logic
-     - 597 ps
+     - 607 to 616 ps
+     - 359 to 366 ps
+   * - capture clusters, mean by stream
+     - 613 to 632 ps
+     - 351 to 358 ps
+   * - shared logic, mean
+     - 595 ps
      - 321 ps
-   * - strip rows (stream-input registers)
-     - 612 ps
-     - 335 ps
+   * - strip rows (stream-input registers), mean
+     - 574 ps
+     - 308 ps
    * - SRAM clock pins
-     - 476 to 566 ps
-     - 285 to 351 ps
+     - 492 to 542 ps
+     - 290 to 320 ps
+
+The strip rows came about 37 ps ahead of the tiles' registers after routing
+(release 1.0's port skew miss, ``signoff/pending``). In ``top-14`` they lay
+at 600 to 620 ps at SS.
 
 The tile's clock pin is on its east edge at mid height. Its own insertion,
 from that pin to its registers, is the middle of the mean minimum and mean
@@ -655,5 +663,27 @@ as 0.5% for the tile and 1.9% for the top.
      - 0.335% (2.34 mV)
      - 0.42%
 
-The top's drop, and the sum with the tile's for each rail, are given in the
-README's table of targets.
+The top's drop at virus power on release 1.0 and the sum for each rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile
+     - Top
+     - Sum times 1.25
+     - Limit
+   * - VDD
+     - 0.369%
+     - 0.820% (5.74 mV)
+     - 1.49%
+     - 3%
+   * - VSS
+     - 0.335%
+     - 0.914% (6.40 mV)
+     - 1.56%
+     - 3%
+
+The top's worst VSS point is the feed node of tile 0, where sign-off draws
+the tile's whole current, and its worst VDD point a clock buffer at a row
+end in a channel (``runs/hotspots-1.rst`` describes both kinds).
