@@ -271,10 +271,10 @@ utilization over the core.
      - 46,226 cells
    * - ``top-15``
      - top, 50 ps setup and 25 ps hold margin at global route, gates per 20
-     - global route, detailed route, whole sign-off (29 of 31 pass)
+     - global route, detailed route, whole sign-off (28 pass; open slack and clocks; record against the release's figures)
      - +1.3 at global route; -32.9 (sign-off, 22 endpoints)
      - 0; -240
-     - +18.6; met (sign-off)
+     - +18.6; +2.7 (sign-off)
      - 0
      - 0 router violations, DRC and LVS clean
      - 52,973 cells

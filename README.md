@@ -46,7 +46,7 @@ found -62.5 ps of setup on the BIST interlock's broadcast nets, which the
 repair at global route had read as met. `top-15` (after the release) adds
 margins at that repair and smaller clock gate clusters. Its sign-off has
 setup -32.9 ps at 22 endpoints (TNS -0.24 ns), all in the arbiter, with
-hold, port skew and data slew met and 3 clock pins at 62.5 ps
+hold (+2.7 ps at FF), port skew and data slew met and 3 clock pins at 62.5 ps
 (`runs/top-15.rst`). It is the best top so far, but not the release's
 database, and it is not signed off either.
 
