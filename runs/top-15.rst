@@ -73,5 +73,18 @@ all on scan-shift hops, and 700 more SLVT cells. The cost of the hold
 margin on the scan paths was not read against the hold margin of the
 functional paths alone, which would need a margin by path class.
 
-Not done: no ECO on this database, no own checks (flat timing, scan shift,
-power) on it, and it is not the release's database.
+Flat timing on this database (``make flat-timing`` with its sign-off
+folder, the tile's from ``tile-9``, 14 min)::
+
+    func   SS  setup   -0.033 ns  hold    0.014 ns  unannotated drivers 0
+    func   FF  setup    0.238 ns  hold    0.002 ns  unannotated drivers 0
+    shift  SS  setup    0.167 ns  hold    0.029 ns  unannotated drivers 0
+    shift  FF  setup    0.458 ns  hold    0.003 ns  unannotated drivers 0
+    CHECK flat_timing FAIL setup -0.033 ns hold 0.002 ns
+
+Hold across the hierarchy is met here, the strip rows into the tiles
+included (-27 ps in ``checks-6``, -15 ps on the release); only the top's own
+setup miss remains.
+
+Not done: no ECO on this database, and no own checks on it besides flat
+timing (scan shift, four-state, power). It is not the release's database.
