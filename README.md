@@ -111,7 +111,9 @@ Open (each in `signoff/pending` where sign-off or an own check reports it):
   every clock wire on M5.
 * Clock slew at 4 pins and data slew at 3 pins of the release's top.
 * Flat timing (release 1.0): setup -62 ps and hold -19 ps, the top's own
-  misses, and hold -15 ps from the strip rows into tiles 6 and 7.
+  misses, and hold -15 ps from the strip rows into tiles 6 and 7. On
+  `top-15` hold is met across the hierarchy and only the top's own setup
+  miss (-33 ps) remains.
 * The ECO stage is not part of `make signoff`; its routing of touched nets
   among held nets left DRC markers (`top-12`).
 * Hot spots found but not cleared at either level (`runs/hotspots-1.rst`).
