@@ -92,7 +92,7 @@ Closed:
 * The hot spots of both levels' virus IR maps found and described, with the
   margin of their sum (`runs/hotspots-1.rst`, `make ir-hotspots-tile`,
   `make ir-hotspots-top`).
-* CI in three lanes, 10.1 minutes in a fresh clone with an empty HOME.
+* CI in three lanes, 9 to 10 minutes in a fresh clone with an empty HOME.
 
 Open (each in `signoff/pending` where sign-off or an own check reports it):
 
