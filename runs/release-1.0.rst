@@ -53,8 +53,8 @@ Stage times
 -----------
 
 The whole command took 3 h 23 min 11 s of wall time (``/usr/bin/time``:
-528% CPU, largest single process 25.0 GB), within the 6 hours that a
-session allows. ``scripts/stage_table.py`` gives each stage's times from the
+528% CPU, largest single process 25.0 GB), within the 6 hours set
+for a whole build. ``scripts/stage_table.py`` gives each stage's times from the
 files that it wrote and the peak from ``scripts/run_monitor.py``, which
 sampled the resident memory of the whole make run every 15 s. The peak is
 that of everything the run had going at the time, and under ``-j3`` the
