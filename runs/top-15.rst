@@ -54,8 +54,11 @@ check. Sign-off took 30 min on eight jobs.
 Hold is met at every corner in both modes (+2.7 ps at FF), and so are port
 skew and the data slew limits. Setup misses at 22 endpoints, all in the arbiter's
 ``send_record`` paths. The clock slew pins are the same registers of stream
-1's response slots as in ``top-14``, now at 62.5 ps, so the gate's cluster
-size is not their cause; they were not read further.
+1's response slots as in ``top-14``, now at 62.5 ps, so the cluster's
+register count is not their cause. The worst one hangs on the first part of
+slot 1's gate (``u_slot_gate.u_icg``, ICGx4 at x 196, y 203 um), whose 13
+registers span x 191 to 217 and y 194 to 219 um; the bisection splits by
+count, not by span, and leaves this part 50 um across.
 
 =============================  ==============  ==============  ==============
 Sign-off, top                  ``top-12``      ``top-14``      ``top-15``
