@@ -528,31 +528,45 @@ even with plain names.
 ECO
 ---
 
-The top's routed database is kept as it is, and an ECO is a stage on it:
+The top's routed database is kept as it is, and an ECO is a stage on it.
+``make signoff`` runs one round (``5_2_eco``) between detailed routing and
+the abstract stage; ``make top-final TOP_ABSTRACT_FROM=5_route`` leaves it
+out.
 
-#. ``make top-eco`` (``flow/top/eco.tcl``) extracts the routed wires as
-   sign-off does and makes three kinds of edit. Each signal net of over 80
-   loads, scan enables aside, is split into groups of at most 36 behind a
-   BUFx6f. Cells on paths within 5 ps of a setup miss at SS go to SLVT,
-   whose layouts match but for the implant. Each endpoint within 5 ps of a
-   hold miss at FF gets an HB4xp67 delay cell, where its setup slack at SS
-   is at least 115 ps, and the endpoints held back are listed. Only the new
-   cells move. The touched nets are then routed in a scratch session in
-   which every other net is held as a special net
-   (``flow/top/eco_route.py``), and their wiring is spliced into the ECO's
-   DEF (``flow/top/eco_splice.py``). The router did not take the whole
-   routed top incrementally (``top-9``).
-#. ``make top-final TOP_ABSTRACT_FROM=5_2_eco`` reads that DEF on the tile's
-   current abstract and writes the filled database, netlist, DEF and GDS.
-#. ``make top-views`` writes the hand-off views again, and sign-off judges
-   the new database.
+#. ``flow/top/eco_clock.tcl`` extracts the routed wires (or reads
+   ``TOP_ECO_SPEF``) and times the clock pins at TT, the corner of
+   sign-off's 60 ps clock slew limit. For each clock net with a pin over
+   56 ps it picks the smallest stronger driver (the same cell in SLVT, then
+   larger buffers or clock gates) that brings every pin of the net under
+   56 ps, and writes the choices to ``reports/5_2_eco_clock_swaps.txt``.
+#. ``flow/top/eco.tcl`` reads the same extraction at SS and FF and makes,
+   in order: the clock driver swaps; a split behind BUFx6f buffers of each
+   signal net of over 80 loads with a load over 300 ps of slew at SS;
+   delay buffers ahead of the clock input of drivers whose stream port
+   registers lie more than 32 ps ahead of the mean; SLVT on cells of paths
+   within 10 ps of a setup miss at SS (same layout but for the implant);
+   sizing with registers and clock gates held; delay buffers ahead of the
+   clock input of a clock gate or leaf buffer whose registers still miss
+   setup within 10 ps, where every register that it clocks has the setup
+   slack as a launch point and the hold slack at its data pins to spare;
+   and delay cells ahead of endpoints within 10 ps of a hold miss at FF
+   where setup allows. Only the new and resized cells move. A net whose
+   pins or loads changed is timed on a star estimate; a net whose cells
+   were only resized keeps its extracted wire. The touched nets lose their
+   wires and get new guides from the incremental global route.
+#. ``flow/top/eco_reroute.tcl`` removes every signal wire and routes the
+   whole top again on the kept guides (``TOP_ECO_ROUTE=all``, the default).
+   ``TOP_ECO_ROUTE=touched`` routes the touched nets alone in a scratch
+   session with every other net held as a special net
+   (``flow/top/eco_route.py``, ``flow/top/eco_splice.py``); that left corner
+   and end-of-line spacing markers against held nets in ``top-12``.
+#. The abstract, final and views stages read the ECO's DEF, and sign-off
+   judges the result.
 
 ``ECO_DRY=1`` makes and times every edit without routing or writing.
-``ECO_SPEF`` names parasitics already extracted from the same routing.
-``ECO_FREED`` names held nets to be routed again with the touched nets,
-because a held net's wires can leave a new buffer's pins no legal access
-(seven shorts and end-of-line misses on M2 in ``top-9``). The stage ran once,
-on the routed database of ``top-7`` (``top-9``).
+A second round starts from the first's routed database read on the
+abstract: ``make top-eco TOP_ECO_FROM=5_3_abstract TOP_ECO_NAME=5_4_eco
+TOP_ECO_PREFIX=eco_r2``, then ``make top-final TOP_ABSTRACT_FROM=5_4_eco``.
 
 The tile has an ECO stage of its own (``make tile-eco``,
 ``flow/tile/eco.tcl``). It splits each net whose loads see over 305 ps of

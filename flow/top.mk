@@ -105,15 +105,20 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/5_route.log flow/top/detail_route.tcl
 
 # ECO
-# Extracts the routed database and makes the fanout, setup and hold edits
-# (eco.tcl): cells on paths near a setup miss go to SLVT, whose layouts
-# match, and endpoints near a hold miss get delay cells. The touched nets are
+# Part of the flow: make signoff takes the routed top through one ECO round
+# (5_2_eco) before the abstract and final stages. A pass at TT
+# (eco_clock.tcl) picks stronger drivers for clock nets with a pin near
+# sign-off's clock slew limit. The edits (eco.tcl) then extract the routed
+# database and make the clock, fanout, setup and hold changes: cells on
+# paths near a setup miss go to SLVT, whose layouts match, and endpoints
+# near a hold miss get delay cells. The touched nets are
 # then routed in a scratch session in which every other net is held as a
 # special net (eco_route.py), since the router did not take the whole routed
 # top incrementally (top-9), and their wiring goes back into the ECO's DEF
-# (eco_splice.py). Run make top-eco, then make top-final TOP_ABSTRACT_FROM=5_2_eco;
-# for a second round, make top-eco TOP_ECO_FROM=5_3_abstract TOP_ECO_NAME=5_4_eco
-# TOP_ECO_PREFIX=eco_r2, then make top-final TOP_ABSTRACT_FROM=5_4_eco.
+# (eco_splice.py). make top-final TOP_ABSTRACT_FROM=5_route leaves the ECO
+# out; for a second round, make top-eco TOP_ECO_FROM=5_3_abstract
+# TOP_ECO_NAME=5_4_eco TOP_ECO_PREFIX=eco_r2, then make top-final
+# TOP_ABSTRACT_FROM=5_4_eco.
 TOP_ECO_THREADS := 12
 # A round starts from TOP_ECO_FROM and writes TOP_ECO_NAME; a second round
 # takes the first's routed database read on the abstract, with prefix and
@@ -124,26 +129,44 @@ TOP_ECO_NAME ?= 5_2_eco
 TOP_ECO_PREFIX ?= eco
 TOP_ECO_SPEF ?=
 TOP_ECO_FREED ?=
-TOP_ECO_ENV = ECO_FROM=$(TOP_ECO_FROM) ECO_NAME=$(TOP_ECO_NAME) ECO_PREFIX=$(TOP_ECO_PREFIX) ECO_FREED="$(TOP_ECO_FREED)" \
-	$(if $(TOP_ECO_SPEF),ECO_SPEF=$(TOP_ECO_SPEF))
-$(eval $(call top_stamp,$(TOP_ECO_NAME)_edit,$(TOP_BUILD)/$(TOP_ECO_FROM).odb $(TOP_COMMON) flow/top/eco.tcl flow/common/spef_patch.py $(TOP_ECO_SPEF)))
+# The clock slew pass (eco_clock.tcl, at TT) extracts the routed wires when
+# TOP_ECO_SPEF is empty and writes them as TOP_ECO_FROM.spef, which the edits
+# then read.
+TOP_ECO_ENV = ECO_FROM=$(TOP_ECO_FROM) ECO_NAME=$(TOP_ECO_NAME) ECO_PREFIX=$(TOP_ECO_PREFIX) ECO_FREED="$(TOP_ECO_FREED)"
+TOP_ECO_READ_SPEF = $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF),$(TOP_BUILD)/$(TOP_ECO_FROM).spef)
+$(eval $(call top_stamp,$(TOP_ECO_NAME)_edit,$(TOP_BUILD)/$(TOP_ECO_FROM).odb $(TOP_COMMON) $(TILE_VIEWS)/trg_tile_typical.lib flow/top/eco_clock.tcl flow/top/eco.tcl flow/common/spef_patch.py $(TOP_ECO_SPEF)))
 $(eval $(call top_stamp,$(TOP_ECO_NAME)_route,$(TOP_BUILD)/$(TOP_ECO_NAME)_edits.def $(TOP_COMMON) flow/top/eco_route.py flow/top/eco_splice.py))
 
 top-eco: $(TOP_BUILD)/$(TOP_ECO_NAME).def
 
 $(TOP_BUILD)/$(TOP_ECO_NAME)_edits.def: $(TOP_BUILD)/$(TOP_ECO_NAME)_edit.inputs
-	$(TOP_ENV) $(TOP_ECO_ENV) TOP_THREADS=$(TOP_ECO_THREADS) openroad -exit -no_init -threads $(TOP_ECO_THREADS) \
+	$(TOP_ENV) $(TOP_ECO_ENV) $(if $(TOP_ECO_SPEF),ECO_SPEF=$(TOP_ECO_SPEF)) TILE_LIB_TYPICAL=$(TILE_VIEWS)/trg_tile_typical.lib \
+		TOP_THREADS=$(TOP_ECO_THREADS) openroad -exit -no_init -threads $(TOP_ECO_THREADS) \
+		-log $(TOP_BUILD)/logs/$(TOP_ECO_NAME)_clock.log flow/top/eco_clock.tcl
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_SPEF=$(TOP_ECO_READ_SPEF) TOP_THREADS=$(TOP_ECO_THREADS) openroad -exit -no_init -threads $(TOP_ECO_THREADS) \
 		-log $(TOP_BUILD)/logs/$(TOP_ECO_NAME).log flow/top/eco.tcl
 
+# TOP_ECO_ROUTE=all (the default) routes the whole edited top again on the
+# kept guides (eco_reroute.tcl), on the detailed route's pinned threads;
+# TOP_ECO_ROUTE=touched routes the touched nets alone among held nets.
+TOP_ECO_ROUTE ?= all
+$(eval $(call top_stamp,$(TOP_ECO_NAME)_reroute,$(TOP_BUILD)/$(TOP_ECO_NAME)_edits.def $(TOP_COMMON) flow/top/eco_reroute.tcl))
+
+ifeq ($(TOP_ECO_ROUTE),all)
+$(TOP_BUILD)/$(TOP_ECO_NAME).def: $(TOP_BUILD)/$(TOP_ECO_NAME)_reroute.inputs
+	$(TOP_ENV) $(TOP_ECO_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
+		-log $(TOP_BUILD)/logs/$(TOP_ECO_NAME)_reroute.log flow/top/eco_reroute.tcl
+else
 $(TOP_BUILD)/$(TOP_ECO_NAME).def: $(TOP_BUILD)/$(TOP_ECO_NAME)_route.inputs
 	$(TOP_ENV) $(TOP_ECO_ENV) TOP_THREADS=$(TOP_ECO_THREADS) openroad -python -exit -threads $(TOP_ECO_THREADS) \
 		flow/top/eco_route.py > $(TOP_BUILD)/logs/$(TOP_ECO_NAME)_route.log 2>&1
 	python3 flow/top/eco_splice.py $(TOP_BUILD)/$(TOP_ECO_NAME)_edits.def $(TOP_BUILD)/$(TOP_ECO_NAME)_routed.def \
 		$(TOP_BUILD)/$(TOP_ECO_NAME)_routed_nets.txt $@
+endif
 
-# The routed DEF, from the router (5_route) or from the ECO (5_2_eco), read
-# on the tile's current abstract.
-TOP_ABSTRACT_FROM ?= 5_route
+# The routed DEF, from the ECO (5_2_eco, the default) or from the router
+# (5_route), read on the tile's current abstract.
+TOP_ABSTRACT_FROM ?= 5_2_eco
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb ;
 $(eval $(call top_stamp,abstract,$(TOP_BUILD)/$(TOP_ABSTRACT_FROM).def $(TOP_COMMON) flow/top/abstract.tcl))
 

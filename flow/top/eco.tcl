@@ -39,20 +39,37 @@ if {[info exists ::env(ECO_SPEF)]} {
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_stage "routed, extracted"
-if {!$dry && $from eq "5_route"} {
+# The incremental global route gives the touched nets new guides at the end,
+# and is started in a dry run too: without it, repair_timing's resizing
+# crashed in the global router's callback on swapMaster.
+if {$from eq "5_route"} {
     global_route -start_incremental
 }
 
 # HELPERS
+# A touched net is routed again. A rewired net (new pins or loads) is also
+# timed on a star estimate until it is routed; a net whose cells were only
+# resized keeps its extracted wire for timing, since its pins move by a
+# site or two.
 set touched {}
+set rewired {}
 proc touch_net {net} {
     if {$net ne "NULL" && ![$net isSpecial]} {
         dict set ::touched [$net getName] $net
+        dict set ::rewired [$net getName] $net
     }
 }
 proc touch_inst {inst} {
     foreach iterm [$inst getITerms] {
         touch_net [$iterm getNet]
+    }
+}
+proc touch_inst_resized {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set ::touched [$net getName] $net
+        }
     }
 }
 
@@ -124,6 +141,7 @@ proc prune {inst} {
         set in [[$inst findITerm A] getNet]
         puts "ECO: [$inst getName] removed, no loads left"
         dict unset ::touched [$out getName]
+        dict unset ::rewired [$out getName]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $out
         touch_net $in
@@ -160,40 +178,65 @@ legalize
 
 report_clock_groups "before the ECO"
 
-# FAR CLOCK SINKS
-# The tree builder left a few registers on leaf nets whose other sinks stand
-# about 100 um away, and their clock slew reached 82 ps at TT against the
-# 60 ps of sign-off (top-12). The sinks of a leaf net that lie more than
-# 80 um from its driver get a buffer of their own beside the driver, which
-# then drives the long wire alone. A lower limit takes in sinks of the
-# gates' trees too, whose nets the ECO can only estimate (a star from the
-# driver), and the estimate then calls for thousands of needless swaps.
-set far_limit 80.0
-set far_count 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set far [far_clock_sinks $net $far_limit]
-    if {![llength $far]} continue
-    lassign [pin_xy [net_driver $net]] driver_x driver_y
-    set out [add_buffer ${prefix}_clock_far_[incr far_count] BUFx4_ASAP7_75t_L \
-        [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y] $net]
-    move_loads $far $out
-    puts "ECO: [llength $far] far sinks of [$net getName] on a buffer of their own"
+# CLOCK SLEW AT TT
+# The drivers that eco_clock.tcl chose, in its own session at TT, for the
+# clock nets with a pin near sign-off's 60 ps. A same-width swap moves no
+# wire; a wider cell is legalised with the ECO's cells and its nets routed
+# again.
+set swaps_file $build/reports/${eco_name}_clock_swaps.txt
+if {![file exists $swaps_file]} {
+    error "ECO: no clock swaps from eco_clock.tcl ($swaps_file)"
 }
+set swaps_in [open $swaps_file]
+foreach line [split [read $swaps_in] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} continue
+    lassign $line inst_name before after
+    set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+    if {[[$inst getMaster] getName] ne $before} {
+        error "ECO: $inst_name is [[$inst getMaster] getName], the clock pass read $before"
+    }
+    set width [[$inst getMaster] getWidth]
+    $inst swapMaster [$db findMaster $after]
+    if {[[$inst getMaster] getWidth] != $width} {
+        dict set movable [$inst getName] 1
+        touch_inst_resized $inst
+    }
+    puts "ECO: clock driver $inst_name $before -> $after"
+}
+close $swaps_in
+
+# FAR CLOCK SINKS
+# top-12's ECO gave the sinks of a leaf net that lay more than 80 um from its
+# driver a buffer of their own. The clock slew pass at TT (eco_clock.tcl)
+# now reads each clock pin's slew on the extracted wires and strengthens the
+# driver instead, so no clock net is rewired here.
 
 # LARGE FANOUT NETS
 # The selects of the SRAM read-data trees drive about a hundred gates each
 # over the capture column, and their far loads saw 0.375 ns of slew at SS
-# against 0.32 ns (top-8). Each net over 80 loads is split into groups of at
-# most 36 by position, each with a buffer at its middle.
+# against 0.32 ns (top-8). Each net over 80 loads with a load pin within
+# 20 ps of that limit at SS on the extracted wires is split into groups of
+# at most 36 by position, each with a buffer at its middle. A net that
+# meets the limit keeps its routed wire.
 set split_limit 80
 set split_group 36
+set split_slew 300.0
 set split_nets {}
 set split_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     set loads [net_loads $net]
     if {[llength $loads] <= $split_limit || [net_driver $net] eq ""} continue
+    set worst_slew 0.0
+    foreach iterm $loads {
+        set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        if {![llength $pin]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst_slew} {
+            set worst_slew $slew
+        }
+    }
+    if {$worst_slew <= $split_slew} continue
     # Scan enables are left alone: they switch only for shift, at 100 MHz.
     if {[lsearch -exact [lmap iterm $loads {[$iterm getMTerm] getName}] SE] >= 0} continue
     lappend split_nets $net
@@ -225,7 +268,7 @@ legalize
 proc refresh_parasitics {} {
     set pins $::build/reports/${::eco_name}_touched.tsv
     set out [open $pins w]
-    dict for {name net} $::touched {
+    dict for {name net} $::rewired {
         if {[[ord::get_db_block] findNet $name] eq "NULL"} continue
         foreach iterm [$net getITerms] {
             lassign [pin_xy $iterm] x y
@@ -241,10 +284,184 @@ proc refresh_parasitics {} {
 }
 refresh_parasitics
 report_stage "after the fanout edits"
+# CLOCK DELAY AHEAD OF A DRIVER
+# Used by the port skew and useful skew steps below. A delay buffer goes
+# ahead of a clock gate's or a leaf buffer's clock input only where every
+# register that the driver clocks can spare it: as a launch point, the
+# buffer's delay at SS and the margin of setup slack; at its data pins (and
+# the gate at its enable), the buffer's delay at FF and the margin of hold
+# slack. The buffer stands beside the driver's clock pin; the nets around it
+# are timed on a star estimate.
+set delay_cell BUFx4_ASAP7_75t_L
+# A BUFx4 ahead of a clock gate's pin took 29 to 51 ps at SS on the star
+# estimate in top-15's ECO; about 12 ps at FF is assumed for the room.
+set delay_ss 30.0
+set delay_ff 15.0
+
+# The driver whose clock input takes the delay: for a clock gate's enable,
+# that gate's own output; for a register, the driver of its clock net.
+proc clock_driver_of {register_pin} {
+    set inst [$register_pin instance]
+    if {[string match ICG* [get_property $inst ref_name]]} {
+        return [get_pins -quiet [get_full_name $inst]/GCLK]
+    }
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {![llength $clock_pin]} {
+        return ""
+    }
+    set net [get_nets -quiet -of_objects $clock_pin]
+    if {![llength $net]} {
+        return ""
+    }
+    return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+# A dict: fit (0 or 1), clock_in (the pin to delay), why (the figures read).
+proc clock_delay_room {driver margin} {
+    set inst [$driver instance]
+    set master [get_property $inst ref_name]
+    if {[string match ICG* $master]} {
+        set clock_in [get_pins [get_full_name $inst]/CLK]
+        set own_data [get_pins -quiet [get_full_name $inst]/ENA]
+    } elseif {[string match BUF* $master]} {
+        set clock_in [get_pins [get_full_name $inst]/A]
+        set own_data {}
+    } else {
+        return [dict create fit 0 clock_in {} why "driver $master"]
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    set launch 1e9
+    set hold 1e9
+    foreach pin $loads {
+        set cell [$pin instance]
+        if {![regexp {^(SDF|DFF|ASYNC_DFF)} [get_property $cell ref_name]]} {
+            # Clock gates below and other cells would carry the delay on;
+            # the tree's dummy loads drive nothing.
+            foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                set output_net [get_nets -quiet -of_objects $output]
+                if {[llength $output_net] && [llength [get_pins -quiet -of_objects $output_net -filter "direction == input"]]} {
+                    return [dict create fit 0 clock_in $clock_in why "drives more than registers"]
+                }
+            }
+            continue
+        }
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            set s [get_property $output slack_max]
+            if {$s ne "" && $s < $launch} {
+                set launch $s
+            }
+        }
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_property $input lib_pin_name] eq "CLK"} continue
+            set s [get_property $input slack_min]
+            if {$s ne "" && $s < $hold} {
+                set hold $s
+            }
+        }
+    }
+    foreach input $own_data {
+        set s [get_property $input slack_min]
+        if {$s ne "" && $s < $hold} {
+            set hold $s
+        }
+    }
+    set fit [expr {$launch >= $::delay_ss + $margin && $hold >= $::delay_ff + $margin}]
+    return [dict create fit $fit clock_in $clock_in why [format "launch %.1f, hold %.1f ps" $launch $hold]]
+}
+
+proc delay_clock_input {clock_in name} {
+    touch_net [sta::sta_to_db_net [get_nets -of_objects $clock_in]]
+    insert_buffer -load_pins $clock_in -buffer_cell $::delay_cell -buffer_name $name -net_name ${name}_net
+}
+
+# insert_buffer may add a suffix to the names given.
+proc touch_delay_buffers {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ${::prefix}_skew_* [$inst getName]] || [string match ${::prefix}_port_* [$inst getName]]} {
+            touch_inst $inst
+        }
+    }
+}
+
+# PORT SKEW
+# Sign-off judges the stream-input port registers' clock arrival against
+# the mean of the clk registers, at most 44.45 ps at SS and at FF. After
+# routing, release 1.0's strip rows came 27 to 47 ps early (the tree stage
+# takes every clock wire on M5). A driver whose port registers lie more
+# than the limit less the guard ahead of the mean, at either corner, gets
+# a delay buffer ahead of its clock input where its registers can spare it,
+# and a round is timed again before the next. Drivers late against the
+# mean are reported, not changed.
+set port_limit 44.45
+set port_guard 12.0
+set port_flops [stream_port_registers]
+set port_delayed 0
+for {set round 1} {$round <= 3} {incr round} {
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    set mean_late [mean $late]
+    set mean_early [mean $early]
+    set drivers {}
+    dict for {name inst} $port_flops {
+        set d [get_pins -quiet [string map {\\ {}} $name]/D]
+        if {![llength $d]} continue
+        set clock_pin [get_pins [string map {\\ {}} $name]/CLK]
+        set offset [expr {min([get_property $clock_pin arrival_max_rise] - $mean_late, \
+            [get_property $clock_pin arrival_min_rise] - $mean_early)}]
+        set late_offset [expr {max([get_property $clock_pin arrival_max_rise] - $mean_late, \
+            [get_property $clock_pin arrival_min_rise] - $mean_early)}]
+        set driver [clock_driver_of $d]
+        if {[llength $driver] != 1} continue
+        set driver_name [get_full_name $driver]
+        if {![dict exists $drivers $driver_name]} {
+            dict set drivers $driver_name [list $offset $late_offset]
+        } else {
+            lassign [dict get $drivers $driver_name] low high
+            dict set drivers $driver_name [list [expr {min($low, $offset)}] [expr {max($high, $late_offset)}]]
+        }
+    }
+    set count 0
+    dict for {driver_name span} $drivers {
+        lassign $span low high
+        if {$high > $port_limit - $port_guard} {
+            puts [format "ECO port skew: %s late, %+.1f ps from the mean" $driver_name $high]
+        }
+        if {$low >= -($port_limit - $port_guard)} continue
+        # The delay must not take the driver's latest register past the limit.
+        if {$high + $delay_ss > $port_limit - $port_guard} {
+            puts [format "ECO port skew: %s left (%+.1f to %+.1f ps from the mean)" $driver_name $low $high]
+            continue
+        }
+        set room [clock_delay_room [get_pins $driver_name] 5.0]
+        if {![dict get $room fit]} {
+            puts [format "ECO port skew: %s left (%+.1f ps, %s)" $driver_name $low [dict get $room why]]
+            continue
+        }
+        incr port_delayed
+        incr count
+        delay_clock_input [dict get $room clock_in] ${prefix}_port_$port_delayed
+        puts [format "ECO port skew: %s delayed (%+.1f to %+.1f ps from the mean, %s)" $driver_name $low $high [dict get $room why]]
+    }
+    puts "ECO port skew round $round: [dict size $drivers] drivers of port registers, $count delayed"
+    if {!$count} break
+    touch_delay_buffers
+    legalize
+    refresh_parasitics
+}
+report_port_registers
+puts "ECO: $port_delayed delay buffers ahead of port register clocks"
+
 # SETUP
 # Cells on paths within the margin of a setup miss at SS go to SLVT, whose
 # layouts match the other flavours but for the implant, so no wire moves.
-set setup_margin 5.0
+# The margins of this ECO's setup, skew and hold edits are 10 ps: routing the
+# whole top again on the kept guides moves every wire a little, and the
+# slack with it.
+set setup_margin 10.0
 set swapped 0
 for {set round 1} {$round <= 4} {incr round} {
     set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
@@ -293,7 +510,7 @@ foreach inst [$block getInsts] {
     }
 }
 set_dont_touch $fixed
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_buffering
 unset_dont_touch $fixed
 set resized 0
@@ -305,18 +522,62 @@ foreach inst [$block getInsts] {
     set before [dict get $masters $name]
     if {$before ne [$inst getMaster] && [$before getWidth] != [[$inst getMaster] getWidth]} {
         dict set movable $name 1
-        touch_inst $inst
+        touch_inst_resized $inst
         incr resized
     }
 }
 puts "ECO: $resized cells resized to another width"
+
+# USEFUL SKEW AT THE CAPTURE CLOCK
+# Where SLVT and sizing leave an endpoint short, its clock often comes
+# early: top-15's arbiter misses had the capture behind a clock gate of the
+# shared half 100 ps ahead of the launching register's free leaf. The
+# endpoints still inside the margin are grouped by the driver of their
+# clock net (a clock gate or a leaf buffer; for a gate's enable, that gate),
+# and a driver whose net feeds registers only gets one delay buffer ahead of
+# its clock input a round, where every register that it clocks can spare it
+# (clock_delay_room, above).
+set skew_margin 10.0
+set skewed 0
+for {set round 1} {$round <= 4} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+        -endpoint_path_count 1 -slack_max $skew_margin]
+    set drivers {}
+    foreach path $paths {
+        set driver [clock_driver_of [get_property $path endpoint]]
+        if {[llength $driver] != 1} continue
+        set slack [get_property $path slack]
+        set name [get_full_name $driver]
+        if {![dict exists $drivers $name] || $slack < [dict get $drivers $name]} {
+            dict set drivers $name $slack
+        }
+    }
+    set count 0
+    dict for {name slack} $drivers {
+        set room [clock_delay_room [get_pins $name] $skew_margin]
+        if {![dict get $room fit]} {
+            puts [format "ECO skew: %s left (slack %.1f, %s)" $name $slack [dict get $room why]]
+            continue
+        }
+        incr skewed
+        incr count
+        delay_clock_input [dict get $room clock_in] ${prefix}_skew_$skewed
+        puts [format "ECO skew: %s delayed (slack %.1f, %s)" $name $slack [dict get $room why]]
+    }
+    puts "ECO skew round $round: [dict size $drivers] clock drivers behind endpoints within $skew_margin ps, $count delayed"
+    if {!$count} break
+    touch_delay_buffers
+    legalize
+    refresh_parasitics
+}
+puts "ECO: $skewed delay buffers ahead of capture clocks"
 
 # HOLD
 # Each endpoint within the margin of a hold miss at FF gets one delay cell
 # ahead of it a round, so that a chain grows where one cell is not enough.
 # A cell goes in only where setup at SS has the guard, the cell's delay at SS
 # and some margin; the endpoints left out are listed.
-set hold_margin 5.0
+set hold_margin 10.0
 # One HB4xp67 took 36 ps at FF and 110 ps at SS in top-5: each cell needs
 # that much setup slack at SS, and 5 ps more.
 set setup_guard 115.0
@@ -382,11 +643,13 @@ if {$dry} {
 }
 
 # ROUTING
-# The router does not take this routed top incrementally: with every net's
-# guides its first iteration met 590,394 violations at 30%, and without
-# guides 934,738 at 60% (top-9). The touched nets lose their wires here and
-# are routed in a scratch session in which every other net is a special net
-# (eco_route.tcl), and their wiring goes back into this DEF (eco_splice.py).
+# The touched nets lose their wires and, on the routed database, get new
+# guides from the incremental global route; every other net keeps its
+# guides. The route stage (TOP_ECO_ROUTE) then either routes the whole top
+# again on those guides (eco_reroute.tcl, the default) or routes the touched
+# nets alone among the others held as special nets (eco_route.py and
+# eco_splice.py), whose seams broke corner and end-of-line spacing in
+# top-12.
 puts "ECO: [dict size $touched] nets to route again"
 set out [open $build/${eco_name}_nets.txt w]
 dict for {name net} $touched {
@@ -398,5 +661,8 @@ dict for {name net} $touched {
     puts $out $name
 }
 close $out
+if {$from eq "5_route"} {
+    global_route -end_incremental -congestion_report_file $build/reports/${eco_name}_congestion.rpt
+}
 write_db $build/${eco_name}_edits.odb
 write_def $build/${eco_name}_edits.def

@@ -1,0 +1,46 @@
+source flow/top/setup.tcl
+
+# ECO, WHOLE REROUTE
+# Routing only the touched nets among held special nets left corner and
+# end-of-line spacing markers against those nets (top-12's ECO), because the
+# router does not apply those rules to special wiring. Here every signal
+# wire of the edited database is removed and the whole top is routed again
+# by the detailed router on the guides: the routed database's own for the
+# nets that the ECO left, the incremental global route's for the touched
+# ones (eco.tcl). A database without guides (a second round, read from DEF)
+# is routed globally first.
+set build $::env(TOP_BUILD)
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_2_eco"}]
+read_db $build/${eco_name}_edits.odb
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set removed 0
+set guided 0
+set nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    incr nets
+    if {[llength [$net getGuides]]} {
+        incr guided
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+puts "ECO reroute: wires of $removed nets removed, $guided of $nets nets with guides"
+if {$guided == 0} {
+    global_route -congestion_report_file $build/reports/${eco_name}_congestion.rpt -verbose
+} elseif {$guided < $nets} {
+    # Nets of one pin or with both pins in one cell get no guide.
+    puts "ECO reroute: [expr {$nets - $guided}] nets without guides"
+}
+
+detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -droute_end_iter 12 -verbose 1
+check_antennas
+report_design_area
+
+write_db $build/${eco_name}.odb
+write_def $build/${eco_name}.def

@@ -141,7 +141,7 @@ OpenROAD-flow-scripts.
 | `make own-checks` | the project's own checks on the final netlists and sign-off outputs: four-state reset, scan shift, SLVT share, utilization, power report, flat timing, BIST on the routed netlist with a planted fault (`bist-netlist`) and the hand-off views against sign-off (`views-check`) |
 | `make tile-place`, `tile-route`, `top-place`, `top-route` ... | one stage; a stage is redone when the content of its inputs changes |
 | `make tile-early-views` | views of the tile's global-route database, so that the top's layout stages can run (with `TILE_LEF`, `TILE_LIB_SLOW`, `TILE_LIB_FAST` on the command line) while the tile is routed in detail; the top's abstract stage then reads its routed DEF on the final tile abstract |
-| `make top-eco`, then `make top-final TOP_ABSTRACT_FROM=5_2_eco` | the top's ECO stage on its routed database (far clock sinks, fanout, SLVT, sizing and hold edits; touched nets routed with every other net held); `TOP_ECO_SPEF` takes sign-off's extraction, `TOP_ECO_FREED` nets to route again |
+| `make top-eco` | the top's ECO round on its routed database, part of `make signoff`: clock drivers strengthened for the clock slew at TT, fanout splits where a load sees over 300 ps, delay ahead of early port-register and capture clocks, SLVT, sizing and hold cells, then the whole top routed again on the kept guides (`TOP_ECO_ROUTE=touched` routes the touched nets alone); `TOP_ECO_SPEF` takes sign-off's extraction; `make top-final TOP_ABSTRACT_FROM=5_route` leaves the ECO out |
 
 `build/` holds every result and is not committed.
 
