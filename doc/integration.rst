@@ -544,16 +544,18 @@ out.
    signal net of over 80 loads with a load over 300 ps of slew at SS;
    delay buffers ahead of the clock input of drivers whose stream port
    registers lie more than 32 ps ahead of the mean; SLVT on cells of paths
-   within 10 ps of a setup miss at SS (same layout but for the implant);
+   within 30 ps of a setup miss at SS (same layout but for the implant);
    sizing with registers and clock gates held; delay buffers ahead of the
-   clock input of a clock gate or leaf buffer whose registers still miss
-   setup within 10 ps, where every register that it clocks has the setup
-   slack as a launch point and the hold slack at its data pins to spare;
-   and delay cells ahead of endpoints within 10 ps of a hold miss at FF
-   where setup allows. Only the new and resized cells move. A net whose
-   pins or loads changed is timed on a star estimate; a net whose cells
-   were only resized keeps its extracted wire. The touched nets lose their
-   wires and get new guides from the incremental global route.
+   clock input of a clock gate or leaf buffer whose registers are still
+   within 30 ps of a setup miss, where every register that it clocks has
+   the setup slack as a launch point and the hold slack at its data pins to
+   spare; and delay cells ahead of endpoints within 15 ps of a hold miss at
+   FF where setup allows. The margins cover the reroute, which moved long
+   nets by up to 26 ps in ``top-16``. Only the new and resized cells move.
+   New nets are timed on a star estimate; a net whose cells were only
+   resized, or that lost one load to a new buffer beside it, keeps its
+   extracted wire. The touched nets lose their wires and get new guides
+   from the incremental global route.
 #. ``flow/top/eco_reroute.tcl`` removes every signal wire and routes the
    whole top again on the kept guides (``TOP_ECO_ROUTE=all``, the default).
    ``TOP_ECO_ROUTE=touched`` routes the touched nets alone in a scratch

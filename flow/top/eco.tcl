@@ -64,6 +64,20 @@ proc touch_inst {inst} {
         touch_net [$iterm getNet]
     }
 }
+# A buffer put ahead of one load: the net that fed the load keeps its
+# extracted wire for timing (the buffer stands where the load's pin was;
+# a star from the driver to every load overstated a long net by 250 ps in
+# a dry run), and only the buffer's own short output net is estimated.
+proc touch_new_buffer {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set ::touched [$net getName] $net
+        if {[$iterm isOutputSignal]} {
+            dict set ::rewired [$net getName] $net
+        }
+    }
+}
 proc touch_inst_resized {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -284,6 +298,18 @@ proc refresh_parasitics {} {
 }
 refresh_parasitics
 report_stage "after the fanout edits"
+# MARGINS
+# Routing the whole top again on the kept guides moves every wire, and the
+# slack with it: on top-15's database the ECO read setup -3.7 ps and hold
+# +10.7 ps on its estimates, and sign-off after the reroute -29.5 and +6.0
+# ps (top-16), the long broadcast nets into stream 2 26 ps slower. The
+# setup edits (SLVT, sizing, clock delay) therefore take 30 ps of margin and
+# the hold edits 15 ps.
+set setup_margin 30.0
+set hold_margin 15.0
+# The setup slack that an HB4xp67 delay cell needs (the hold step's guard).
+set hold_cell_guard 115.0
+
 # CLOCK DELAY AHEAD OF A DRIVER
 # Used by the port skew and useful skew steps below. A delay buffer goes
 # ahead of a clock gate's or a leaf buffer's clock input only where every
@@ -317,7 +343,7 @@ proc clock_driver_of {register_pin} {
 }
 
 # A dict: fit (0 or 1), clock_in (the pin to delay), why (the figures read).
-proc clock_delay_room {driver margin} {
+proc clock_delay_room {driver launch_margin hold_margin} {
     set inst [$driver instance]
     set master [get_property $inst ref_name]
     if {[string match ICG* $master]} {
@@ -354,9 +380,13 @@ proc clock_delay_room {driver margin} {
         foreach input [get_pins -of_objects $cell -filter "direction == input"] {
             if {[get_property $input lib_pin_name] eq "CLK"} continue
             set s [get_property $input slack_min]
-            if {$s ne "" && $s < $hold} {
-                set hold $s
-            }
+            if {$s eq "" || $s >= $hold} continue
+            # A pin whose setup slack takes an HB4 delay cell after the
+            # clock's delay (scan inputs, mostly) is mended by the hold
+            # step below and does not limit the delay.
+            set setup [get_property $input slack_max]
+            if {$setup ne "" && $setup >= $::hold_cell_guard + $::delay_ss} continue
+            set hold $s
         }
     }
     foreach input $own_data {
@@ -365,12 +395,13 @@ proc clock_delay_room {driver margin} {
             set hold $s
         }
     }
-    set fit [expr {$launch >= $::delay_ss + $margin && $hold >= $::delay_ff + $margin}]
+    set fit [expr {$launch >= $::delay_ss + $launch_margin && $hold >= $::delay_ff + $hold_margin}]
     return [dict create fit $fit clock_in $clock_in why [format "launch %.1f, hold %.1f ps" $launch $hold]]
 }
 
 proc delay_clock_input {clock_in name} {
-    touch_net [sta::sta_to_db_net [get_nets -of_objects $clock_in]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $clock_in]]
+    dict set ::touched [$net getName] $net
     insert_buffer -load_pins $clock_in -buffer_cell $::delay_cell -buffer_name $name -net_name ${name}_net
 }
 
@@ -378,7 +409,7 @@ proc delay_clock_input {clock_in name} {
 proc touch_delay_buffers {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match ${::prefix}_skew_* [$inst getName]] || [string match ${::prefix}_port_* [$inst getName]]} {
-            touch_inst $inst
+            touch_new_buffer $inst
         }
     }
 }
@@ -436,7 +467,7 @@ for {set round 1} {$round <= 3} {incr round} {
             puts [format "ECO port skew: %s left (%+.1f to %+.1f ps from the mean)" $driver_name $low $high]
             continue
         }
-        set room [clock_delay_room [get_pins $driver_name] 5.0]
+        set room [clock_delay_room [get_pins $driver_name] $setup_margin $hold_margin]
         if {![dict get $room fit]} {
             puts [format "ECO port skew: %s left (%+.1f ps, %s)" $driver_name $low [dict get $room why]]
             continue
@@ -458,10 +489,6 @@ puts "ECO: $port_delayed delay buffers ahead of port register clocks"
 # SETUP
 # Cells on paths within the margin of a setup miss at SS go to SLVT, whose
 # layouts match the other flavours but for the implant, so no wire moves.
-# The margins of this ECO's setup, skew and hold edits are 10 ps: routing the
-# whole top again on the kept guides moves every wire a little, and the
-# slack with it.
-set setup_margin 10.0
 set swapped 0
 for {set round 1} {$round <= 4} {incr round} {
     set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
@@ -537,7 +564,7 @@ puts "ECO: $resized cells resized to another width"
 # and a driver whose net feeds registers only gets one delay buffer ahead of
 # its clock input a round, where every register that it clocks can spare it
 # (clock_delay_room, above).
-set skew_margin 10.0
+set skew_margin $setup_margin
 set skewed 0
 for {set round 1} {$round <= 4} {incr round} {
     set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
@@ -554,7 +581,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set count 0
     dict for {name slack} $drivers {
-        set room [clock_delay_room [get_pins $name] $skew_margin]
+        set room [clock_delay_room [get_pins $name] $setup_margin $hold_margin]
         if {![dict get $room fit]} {
             puts [format "ECO skew: %s left (slack %.1f, %s)" $name $slack [dict get $room why]]
             continue
@@ -577,7 +604,6 @@ puts "ECO: $skewed delay buffers ahead of capture clocks"
 # ahead of it a round, so that a chain grows where one cell is not enough.
 # A cell goes in only where setup at SS has the guard, the cell's delay at SS
 # and some margin; the endpoints left out are listed.
-set hold_margin 10.0
 # One HB4xp67 took 36 ps at FF and 110 ps at SS in top-5: each cell needs
 # that much setup slack at SS, and 5 ps more.
 set setup_guard 115.0
@@ -618,14 +644,15 @@ for {set round 1} {$round <= 4} {incr round} {
             continue
         }
         incr eco
-        touch_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        dict set touched [$net getName] $net
         insert_buffer -load_pins $pin -buffer_cell $cell \
             -buffer_name ${prefix}_hold_$eco -net_name ${prefix}_hold_net_$eco
     }
 }
 foreach inst [$block getInsts] {
     if {[string match ${prefix}_hold_* [$inst getName]]} {
-        touch_inst $inst
+        touch_new_buffer $inst
     }
 }
 puts "ECO: $eco delay cells inserted, [dict size $held_back] endpoints held back"
