@@ -109,16 +109,14 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 # (5_2_eco) before the abstract and final stages. A pass at TT
 # (eco_clock.tcl) picks stronger drivers for clock nets with a pin near
 # sign-off's clock slew limit. The edits (eco.tcl) then extract the routed
-# database and make the clock, fanout, setup and hold changes: cells on
-# paths near a setup miss go to SLVT, whose layouts match, and endpoints
-# near a hold miss get delay cells. The touched nets are
-# then routed in a scratch session in which every other net is held as a
-# special net (eco_route.py), since the router did not take the whole routed
-# top incrementally (top-9), and their wiring goes back into the ECO's DEF
-# (eco_splice.py). make top-final TOP_ABSTRACT_FROM=5_route leaves the ECO
-# out; for a second round, make top-eco TOP_ECO_FROM=5_3_abstract
-# TOP_ECO_NAME=5_4_eco TOP_ECO_PREFIX=eco_r2, then make top-final
-# TOP_ABSTRACT_FROM=5_4_eco.
+# database and make the clock, fanout, port skew, setup and hold changes: cells on paths near
+# a setup miss go to SLVT, whose layouts match, clocks get delay where
+# their registers can spare it, and endpoints near a hold miss get delay
+# cells. The whole top is then routed again on the kept guides
+# (TOP_ECO_ROUTE=all, below). make top-final TOP_ABSTRACT_FROM=5_route
+# leaves the ECO out; for a second round, make top-eco
+# TOP_ECO_FROM=5_3_abstract TOP_ECO_NAME=5_4_eco TOP_ECO_PREFIX=eco_r2,
+# then make top-final TOP_ABSTRACT_FROM=5_4_eco.
 TOP_ECO_THREADS := 12
 # A round starts from TOP_ECO_FROM and writes TOP_ECO_NAME; a second round
 # takes the first's routed database read on the abstract, with prefix and

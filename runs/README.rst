@@ -307,6 +307,8 @@ Records
 * ``top-14.rst``: gates trees by position and common delay ahead of each root, routed and signed off
 * ``release-1.0.rst``: one ``make signoff`` from a clean checkout at the release commit, timed by stage
 * ``top-15.rst``: margins at the repair after global route, routed and signed off
+* ``top-16.rst``: the ECO round on ``top-15``'s database, the whole top routed again and signed off
+* ``build-2.rst``: ``make signoff`` from a clean checkout with the ECO round, stopped at hand-in after the top's GDS
 * ``bench-1.rst``: the top bench finds the timestamp one cycle early
 * ``bench-2.rst``: three more top runs for the surviving mutants
 * ``bench-3.rst``: top bench bookkeeping, and one more mutant caught

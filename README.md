@@ -49,6 +49,23 @@ setup -32.9 ps at 22 endpoints (TNS -0.24 ns), all in the arbiter, with
 hold (+2.7 ps at FF), port skew and data slew met and 3 clock pins at 62.5 ps
 (`runs/top-15.rst`). It is the best top so far, but not the release's
 database, and it is not signed off either.
+`top-16` took `top-15`'s database through the ECO round that `make
+signoff` now runs (clock drivers at TT, port-skew and capture-clock delay,
+SLVT, sizing, hold cells, the whole top routed again): setup -29.5 ps at SS
+(84 endpoints, the broadcast paths from the configuration units into stream
+2's capture), hold +6.0 ps, clock slew, port skew and data slew met, DRC
+and LVS clean; not signed off (`runs/top-16.rst`).
+
+`build-2` ran `make -k -j3 signoff` from a clean checkout at commit c01a3cf
+on a new machine of the same kind. The tile was rebuilt and signed off
+with every figure of `tile-9`. Every stage ran two to three times slower
+than in release 1.0 (the top's global route eight times), so the run had
+only reached the top's views after 6 h 27 min. The top's sign-off and
+own checks had not run at hand-in, and the 6-hour limit for a whole
+`make signoff` is not met on this machine (`runs/build-2.rst`). The flow's
+figures for that top: setup -47.4 ps after routing, +0.1 ps estimated after
+the ECO's edits, the reroute clean. One clock pin (stream 7's
+`trig_present`, 72.7 ps at TT) has a wire too long for any driver.
 
 All figures below come from release 1.0's run unless a run is named.
 
@@ -114,8 +131,13 @@ Open (each in `signoff/pending` where sign-off or an own check reports it):
   misses, and hold -15 ps from the strip rows into tiles 6 and 7. On
   `top-15` hold is met across the hierarchy and only the top's own setup
   miss (-33 ps) remains.
-* The ECO stage is not part of `make signoff`; its routing of touched nets
-  among held nets left DRC markers (`top-12`).
+* The ECO round is part of `make signoff` (`top-16`, `build-2`). Its
+  estimates do not hold over the whole reroute: `top-16` read -3.7 ps and
+  signed off at -29.5 ps. A clock pin whose wire is too long for any driver
+  (`build-2`) is listed by the clock pass and left.
+* `make signoff` from a clean checkout took over 6 h 27 min on the current
+  machine (`build-2`), against the 6 hours set for it; the top's global
+  route (single-threaded repair with setup margins) took 1 h 45 min.
 * Hot spots found but not cleared at either level (`runs/hotspots-1.rst`).
 * The review's at-risk cases CK-2 (FF balance after routing) and CK-14 (EM
   on the trunk, unchecked).
