@@ -188,7 +188,12 @@ Units
      - one March C- controller for all eight SRAMs in parallel, one
        comparator per SRAM, started and read by configuration
    * - ``top_config`` (x8)
-     - the stream's top registers and its 8-entry response FIFO
+     - the stream's top registers and its 8-entry response FIFO; the arm,
+       clear and march start asks are decoded into free-clock registers
+       beside the gated command-stage registers, so that the march start,
+       which reaches every capture and configuration unit in its cycle, is
+       launched from the stream's free clock and not behind the decode gate
+       (``top-16``: -29.5 ps on that broadcast at sign-off)
    * - ``top_drain``
      - drains stopped rings, one at a time, into the crossing FIFO
    * - ``top_readout``

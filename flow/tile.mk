@@ -72,12 +72,18 @@ $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/cts.inputs
 	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/4_cts.log flow/tile/cts.tcl
 
 # ROUTING
-$(eval $(call tile_stamp,route,$(TILE_BUILD)/4_cts.odb $(TILE_COMMON) flow/tile/route.tcl))
+# Global route and its repair, then detailed route in a session of its own,
+# so that the early views and the top's layout run beside the detailed route.
+$(eval $(call tile_stamp,global_route,$(TILE_BUILD)/4_cts.odb $(TILE_COMMON) flow/tile/route.tcl))
+$(eval $(call tile_stamp,route,$(TILE_BUILD)/5_1_global_route.odb $(TILE_COMMON) flow/tile/detail_route.tcl))
 
 tile-route: $(TILE_BUILD)/5_route.odb
 
+$(TILE_BUILD)/5_1_global_route.odb: $(TILE_BUILD)/global_route.inputs
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/5_1_global_route.log flow/tile/route.tcl
+
 $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/route.inputs
-	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/5_route.log flow/tile/route.tcl
+	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/5_route.log flow/tile/detail_route.tcl
 
 # ECO
 # Extracts the routed wires, repairs the last slew and hold misses, and routes
@@ -119,15 +125,19 @@ $(TILE_VIEWS)/trg_tile.lef: $(TILE_BUILD)/views.inputs
 
 $(addprefix $(TILE_VIEWS)/trg_tile,_slow.lib _typical.lib _fast.lib .v .sdc): $(TILE_VIEWS)/trg_tile.lef ;
 
-# Early views of the globally routed tile, with estimated wires, so that
-# the top's layout can start while the tile is routed in detail. The top's
-# abstract stage later reads its routed DEF on the final abstract, and its
-# sign-off judges it on the final views.
+# Early views of the globally routed tile, with estimated wires, on which
+# the top's layout stages run while the tile is routed in detail (top.mk,
+# TOP_LAYOUT_VIEWS). Their abstract is the final one byte for byte (top-10);
+# their clock insertion differs by a few picoseconds. The top's ECO, abstract,
+# views and sign-off read the final views.
 TILE_EARLY_VIEWS := $(TILE_BUILD)/early/views
+$(eval $(call tile_stamp,early_views,$(TILE_BUILD)/5_1_global_route.odb $(TILE_COMMON) flow/tile/views.tcl))
 
 tile-early-views: $(TILE_EARLY_VIEWS)/trg_tile.lef
 
-$(TILE_EARLY_VIEWS)/trg_tile.lef: $(TILE_BUILD)/5_1_global_route.odb flow/tile/views.tcl
+$(addprefix $(TILE_EARLY_VIEWS)/trg_tile,_slow.lib _typical.lib _fast.lib .v .sdc): $(TILE_EARLY_VIEWS)/trg_tile.lef ;
+
+$(TILE_EARLY_VIEWS)/trg_tile.lef: $(TILE_BUILD)/early_views.inputs
 	mkdir -p $(TILE_EARLY_VIEWS)
 	for corner in slow typical fast; do \
 		$(TILE_ENV) TILE_VIEW_EARLY=1 TILE_VIEW_CORNER=$$corner TILE_VIEW_DB=$(TILE_BUILD)/5_1_global_route.odb TILE_VIEW_DIR=$(TILE_EARLY_VIEWS) \

@@ -15,10 +15,26 @@ TOP_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_VT="$(TOP_VT)" TOP_THRE
 	TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
 	TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST)
 TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_init -threads $(TOP_THREADS)
+# The layout stages, synthesis to detailed route, run on the tile's early
+# views (tile.mk, tile-early-views: the globally routed tile), so that they
+# go on while the tile is routed in detail. Their abstract is the final one
+# byte for byte; their clock insertion was 6 ps later at SS and 4 ps at FF
+# than the final views' in top-10. The ECO, abstract, final, views and
+# sign-off read the final views (TILE_VIEWS), so the ECO's clock delay and
+# hold cells are judged on the routed tile. TOP_LAYOUT_VIEWS=build/tile/views
+# lays the top out on the final views instead.
+TOP_LAYOUT_VIEWS ?= build/tile/early/views
+TOP_LAYOUT_LEF := $(TOP_LAYOUT_VIEWS)/trg_tile.lef
+TOP_LAYOUT_LIB_SLOW := $(TOP_LAYOUT_VIEWS)/trg_tile_slow.lib
+TOP_LAYOUT_LIB_FAST := $(TOP_LAYOUT_VIEWS)/trg_tile_fast.lib
+TOP_LAYOUT_ENV := $(TOP_ENV) TILE_LEF=$(TOP_LAYOUT_LEF) TILE_LIB_SLOW=$(TOP_LAYOUT_LIB_SLOW) TILE_LIB_FAST=$(TOP_LAYOUT_LIB_FAST)
+TOP_LAYOUT_OPENROAD = $(TOP_LAYOUT_ENV) openroad -exit -no_init -threads $(TOP_THREADS)
 # The top's layout is remade when the tile's abstract changes. A new timing
 # view of the tile alone remakes the hand-off views, and sign-off judges the
 # top against it; the layout stages use whichever view is there.
 TOP_COMMON := flow/top/setup.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/pins.tcl constraints/trg_top.sdc $(TILE_LEF)
+TOP_LAYOUT_COMMON := flow/top/setup.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/pins.tcl constraints/trg_top.sdc \
+	$(TOP_LAYOUT_LEF) $(TOP_LAYOUT_LIB_SLOW) $(TOP_LAYOUT_LIB_FAST)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views top-early top-ci top-image top-inputs
 
@@ -50,11 +66,11 @@ $(eval $(call top_stamp,synth,flow/top/config.mk design.json $(TOP_RTL)))
 top-synth: $(TOP_BUILD)/synth.v
 
 # Only the tile's ports matter here, so its views order the run and are no input.
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs | $(TILE_LIB_SLOW) $(TILE_LEF)
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs | $(TOP_LAYOUT_LIB_SLOW) $(TOP_LAYOUT_LEF)
 	rm -rf $(TOP_ORFS)
 	mkdir -p $(TOP_BUILD)/logs
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_ORFS) \
-		NUM_CORES=$(TOP_THREADS) TILE_LIB_SLOW=$(CURDIR)/$(TILE_LIB_SLOW) TILE_LEF=$(CURDIR)/$(TILE_LEF) \
+		NUM_CORES=$(TOP_THREADS) TILE_LIB_SLOW=$(CURDIR)/$(TOP_LAYOUT_LIB_SLOW) TILE_LEF=$(CURDIR)/$(TOP_LAYOUT_LEF) \
 		DONT_USE_CELLS="$(TOP_DONT_USE)" $(TOP_ORFS_RESULTS)/1_2_yosys.v
 	cp $(CURDIR)/$(TOP_ORFS)/reports/asap7/trg_top/base/synth_stat.txt $(TOP_BUILD)/logs/1_synth_stat.txt
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
@@ -62,47 +78,47 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs | $(TILE_LIB_SLOW) $(TILE_LEF)
 # FLOORPLAN, PINS, TAPS, GRID AND SCAN FLOPS
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
-$(eval $(call top_stamp,floorplan,$(TOP_NETLIST) $(TOP_COMMON) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl signoff/trg_top.toml))
+$(eval $(call top_stamp,floorplan,$(TOP_NETLIST) $(TOP_LAYOUT_COMMON) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl signoff/trg_top.toml))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	mkdir -p $(TOP_BUILD)/logs
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log flow/top/floorplan.tcl
+	$(TOP_LAYOUT_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log flow/top/floorplan.tcl
 
 # PLACEMENT
 top-place: $(TOP_BUILD)/3_place.odb
 
-$(eval $(call top_stamp,place,$(TOP_BUILD)/2_floorplan.odb $(TOP_COMMON) flow/top/place.tcl))
+$(eval $(call top_stamp,place,$(TOP_BUILD)/2_floorplan.odb $(TOP_LAYOUT_COMMON) flow/top/place.tcl))
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.inputs
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log flow/top/place.tcl
+	$(TOP_LAYOUT_OPENROAD) -log $(TOP_BUILD)/logs/3_place.log flow/top/place.tcl
 
 # CLOCK TREES
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(eval $(call top_stamp,cts_tree,$(TOP_BUILD)/3_place.odb $(TOP_COMMON) flow/top/cts.tcl))
-$(eval $(call top_stamp,cts,$(TOP_BUILD)/4_1_cts_tree.odb $(TOP_COMMON) flow/top/cts_repair.tcl))
+$(eval $(call top_stamp,cts_tree,$(TOP_BUILD)/3_place.odb $(TOP_LAYOUT_COMMON) flow/top/cts.tcl))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/4_1_cts_tree.odb $(TOP_LAYOUT_COMMON) flow/top/cts_repair.tcl))
 
 $(TOP_BUILD)/4_1_cts_tree.odb: $(TOP_BUILD)/cts_tree.inputs
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_tree.log flow/top/cts.tcl
+	$(TOP_LAYOUT_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_tree.log flow/top/cts.tcl
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/top/cts_repair.tcl
+	$(TOP_LAYOUT_OPENROAD) -log $(TOP_BUILD)/logs/4_cts.log flow/top/cts_repair.tcl
 
 # ROUTING
 top-route: $(TOP_BUILD)/5_route.odb
 
-$(eval $(call top_stamp,global_route,$(TOP_BUILD)/4_cts.odb $(TOP_COMMON) flow/top/route.tcl))
-$(eval $(call top_stamp,route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_COMMON) flow/top/detail_route.tcl))
+$(eval $(call top_stamp,global_route,$(TOP_BUILD)/4_cts.odb $(TOP_LAYOUT_COMMON) flow/top/route.tcl))
+$(eval $(call top_stamp,route,$(TOP_BUILD)/5_1_global_route.odb $(TOP_LAYOUT_COMMON) flow/top/detail_route.tcl))
 
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/global_route.inputs
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_1_global_route.log flow/top/route.tcl
+	$(TOP_LAYOUT_OPENROAD) -log $(TOP_BUILD)/logs/5_1_global_route.log flow/top/route.tcl
 
 # Detailed routing takes most cores: TOP_ROUTE_THREADS, pinned so that runs
 # repeat; three are left for analysis beside it.
 TOP_ROUTE_THREADS := 12
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
-	$(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/5_route.log flow/top/detail_route.tcl
+	$(TOP_LAYOUT_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/5_route.log flow/top/detail_route.tcl
 
 # ECO
 # Part of the flow: make signoff takes the routed top through one ECO round
@@ -215,7 +231,7 @@ top-early: $(TOP_BUILD)/3_place.odb
 top-image: $(TOP_BUILD)/3_place.odb flow/top/image.tcl flow/top/image.py
 	mkdir -p $(TOP_BUILD)/reports
 	IMAGE_DB=$(TOP_BUILD)/3_place.odb IMAGE_CELLS=$(TOP_BUILD)/reports/3_place_cells.txt \
-		$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/image.log flow/top/image.tcl
+		$(TOP_LAYOUT_OPENROAD) -log $(TOP_BUILD)/logs/image.log flow/top/image.tcl
 	klayout -zz -r flow/top/image.py -rd cells=$(TOP_BUILD)/reports/3_place_cells.txt -rd out=runs/top_place.png
 
 # CI
@@ -223,6 +239,6 @@ top-image: $(TOP_BUILD)/3_place.odb flow/top/image.tcl flow/top/image.py
 # placed tile, in a folder of its own, and the early sign-off run holds the
 # synthesized netlist to the constraints.
 top-ci: build/tile/ci/views/trg_tile.lef
-	$(MAKE) TOP_BUILD=build/top_ci TILE_LEF=build/tile/ci/views/trg_tile.lef \
+	$(MAKE) TOP_BUILD=build/top_ci TOP_LAYOUT_VIEWS=build/tile/ci/views TILE_LEF=build/tile/ci/views/trg_tile.lef \
 		TILE_LIB_SLOW=build/tile/ci/views/trg_tile_slow.lib TILE_LIB_FAST=build/tile/ci/views/trg_tile_fast.lib build/top_ci/synth.v
 	$(SIGNOFF) run signoff/trg_top.toml --early build/top_ci/synth.v -j $(TOP_THREADS) --out build/top_ci/early -D tile=build/tile/ci

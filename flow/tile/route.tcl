@@ -38,10 +38,3 @@ report_stage "repaired at global route"
 global_connect
 check_supplies
 write_db $build/5_1_global_route.odb
-
-# DETAILED ROUTE
-detailed_route -output_drc $build/reports/5_route_drc.rpt -verbose 1
-check_antennas
-report_design_area
-
-write_db $build/5_route.odb

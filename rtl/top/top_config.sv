@@ -139,9 +139,36 @@ module top_config
   assign is_write = (op == OP_WRITE);
   assign is_read = (op == OP_READ);
 
-  assign arm_asked = passed & is_write & select[1] & data[0];
-  assign clear_asked = passed & is_write & select[1] & data[2];
-  assign start_asked = passed & is_write & select[6] & data[0];
+  // The arm, clear and march start asks have registers of their own on the
+  // free clock. Each equals passed & is_write & select[n] & data[m] of the
+  // command stage, decoded one cycle earlier from the same word, but it
+  // launches from the stream's free clock: the decode gate's registers are
+  // clocked about 100 ps later, and the march start crosses the die in its
+  // cycle (top_bist, march_block into every capture and configuration unit),
+  // which missed setup by 29.5 ps at sign-off in run top-16.
+  logic first_write;
+  logic arm_ask;
+  logic clear_ask;
+  logic start_ask;
+
+  assign first_write = is_command & word_data[CMD_TARGET_BIT]
+                     & (first_status == STATUS_ACCEPTED) & (first_op == OP_WRITE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_ask <= 1'b0;
+      clear_ask <= 1'b0;
+      start_ask <= 1'b0;
+    end else begin
+      arm_ask <= first_write & first_select[1] & word_data[CMD_DATA_LSB];
+      clear_ask <= first_write & first_select[1] & word_data[CMD_DATA_LSB + 2];
+      start_ask <= first_write & first_select[6] & word_data[CMD_DATA_LSB];
+    end
+  end
+
+  assign arm_asked = arm_ask;
+  assign clear_asked = clear_ask;
+  assign start_asked = start_ask;
   assign bist_request = start_asked;
 
   // A march start in the same cycle is judged first and blocks every arm.
