@@ -27,8 +27,13 @@ repair_design -slew_margin 20
 # +9.6 ps) and missed them by 62.5 and 18.6 ps at sign-off, where the long
 # nets between streams came out slower on their routed layers than
 # estimated.
-repair_timing -setup -setup_margin 50 -repair_tns 20
-repair_timing -hold -hold_margin 25
+# In build-2 this repair took 1 h 45 min on one thread; the times and the
+# passes are logged to show where.
+puts "repair start [clock format [clock seconds] -format %T -gmt 1]"
+repair_timing -setup -setup_margin 50 -repair_tns 20 -verbose
+puts "setup repair end [clock format [clock seconds] -format %T -gmt 1]"
+repair_timing -hold -hold_margin 25 -verbose
+puts "hold repair end [clock format [clock seconds] -format %T -gmt 1]"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_congestion_repair.rpt
