@@ -1,8 +1,8 @@
 hotspots-1: hot spots of the virus IR maps, tile and top
 ========================================================
 
-We searched the static IR maps of both levels for hot spots and described
-each one by what it holds. The tool is ``scripts/ir_hotspots.py``, run as
+The static IR maps of both levels were searched for hot spots, and each
+one is described by what it holds. The tool is ``scripts/ir_hotspots.py``, run as
 ``make ir-hotspots-tile`` (9 s) and ``make ir-hotspots-top`` (34 s, 0.9 GB),
 each on one thread. Nothing in either layout was changed.
 
@@ -50,7 +50,7 @@ on M1, fillers and taps included (186,270 rows at the tile, 900,801 at the
 top), so they sample the whole core. The current files have one row per
 grid segment or via and name no instance. A region's current is therefore
 the IR run's instance power summed over the instances whose node lies in
-the region, over 0.7 V. From the current files we take each region's most
+the region, over 0.7 V. From the current files come each region's most
 loaded segment and the M2 to M3 vias through which the rails are fed.
 
 Hot spot

@@ -333,12 +333,61 @@ dict for {stream sram} $srams {
 # FAR SINKS
 # The tree builder leaves a few registers on a leaf net whose other sinks
 # stand about 100 um away, and their clock slew reached 82 ps at TT against
-# 60 ps (top-12). Those sinks get a buffer halfway along the wire to them.
-set far_count 0
+# 60 ps (top-12). A buffer halfway along the wire to them made them late:
+# in the first tree of commit 1cd19ac, stream 6's response FIFO fill[2],
+# 96 um from its leaf buffer, was clocked at 713.6 ps at SS against its
+# group's 615.5, and it launched the worst 368 setup paths of clk (-134 ps,
+# into the BIST interlock). A far sink therefore moves first to the nearest
+# leaf net of its own tree (the tree builder balances a tree's leaves), if
+# that leaf's driver lies within the limit; only the others get a buffer
+# halfway.
+set far_limit 80.0
+set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set far [far_clock_sinks $net 80.0]
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict lappend leaves $tree [list $net {*}[pin_centre $iterm]]
+        }
+    }
+}
+set far_count 0
+set far_moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set far [far_clock_sinks $net $far_limit]
     if {![llength $far]} continue
+    set rest {}
+    if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree] && [dict exists $leaves $tree]} {
+        foreach iterm $far {
+            lassign [pin_centre $iterm] x y
+            set best ""
+            set best_distance $far_limit
+            foreach leaf [dict get $leaves $tree] {
+                lassign $leaf leaf_net leaf_x leaf_y
+                if {$leaf_net eq $net} continue
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$distance <= $best_distance} {
+                    set best $leaf_net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                lappend rest $iterm
+                continue
+            }
+            puts [format "far clock sink %s: %s -> %s (%.1f um)" [[$iterm getInst] getName] \
+                [$net getName] [$best getName] $best_distance]
+            $iterm disconnect
+            $iterm connect $best
+            incr far_moved
+        }
+    } else {
+        set rest $far
+    }
+    if {![llength $rest]} continue
+    set far $rest
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             lassign [pin_centre $iterm] driver_x driver_y
@@ -353,6 +402,7 @@ foreach net [$block getNets] {
         $iterm connect $out
     }
 }
+puts "far clock sinks: $far_moved moved to a nearer leaf of their tree"
 puts "far clock sinks: $far_count buffers"
 estimate_parasitics -placement
 

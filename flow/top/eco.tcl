@@ -202,8 +202,13 @@ if {![file exists $swaps_file]} {
     error "ECO: no clock swaps from eco_clock.tcl ($swaps_file)"
 }
 set swaps_in [open $swaps_file]
+set far_lines {}
 foreach line [split [read $swaps_in] "\n"] {
     if {$line eq "" || [string match "#*" $line]} continue
+    if {[lindex $line 0] eq "far"} {
+        lappend far_lines [lrange $line 1 end]
+        continue
+    }
     lassign $line inst_name before after
     set inst [sta::sta_to_db_inst [get_cells $inst_name]]
     if {[[$inst getMaster] getName] ne $before} {
@@ -220,10 +225,28 @@ foreach line [split [read $swaps_in] "\n"] {
 close $swaps_in
 
 # FAR CLOCK SINKS
-# top-12's ECO gave the sinks of a leaf net that lay more than 80 um from its
-# driver a buffer of their own. The clock slew pass at TT (eco_clock.tcl)
-# now reads each clock pin's slew on the extracted wires and strengthens the
-# driver instead, so no clock net is rewired here.
+# The clock slew pass at TT (eco_clock.tcl) strengthens drivers where it
+# can. Where the wire, not the driver, is too long, it lists the net's pins
+# over the target ('far' lines): they get a buffer of their own, halfway
+# between the driver and their middle, and both nets are timed on a star
+# estimate until they are routed.
+set far_master BUFx8_ASAP7_75t_L
+set far_count 0
+foreach item $far_lines {
+    set net [find_net [lindex $item 0]]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        error "ECO: far clock pins on [$net getName], which has no driver"
+    }
+    set loads [lmap name [lrange $item 1 end] {sta::sta_to_db_pin [get_pins $name]}]
+    lassign [pin_xy $driver] driver_x driver_y
+    set x [expr {([ord::dbu_to_microns $driver_x] + [mean [lmap iterm $loads {ord::dbu_to_microns [lindex [pin_xy $iterm] 0]}]]) / 2}]
+    set y [expr {([ord::dbu_to_microns $driver_y] + [mean [lmap iterm $loads {ord::dbu_to_microns [lindex [pin_xy $iterm] 1]}]]) / 2}]
+    set out [add_buffer ${prefix}_far_[incr far_count] $far_master $x $y $net]
+    $out setSigType CLOCK
+    move_loads $loads $out
+    puts [format "ECO: far clock pins of %s: %d behind %s_far_%d at (%.1f, %.1f) um" [$net getName] [llength $loads] $prefix $far_count $x $y]
+}
 
 # LARGE FANOUT NETS
 # The selects of the SRAM read-data trees drive about a hundred gates each
