@@ -162,13 +162,16 @@ $(TOP_BUILD)/$(TOP_ECO_NAME)_edits.def: $(TOP_BUILD)/$(TOP_ECO_NAME)_edit.inputs
 
 # TOP_ECO_ROUTE=all (the default) routes the whole edited top again on the
 # kept guides (eco_reroute.tcl), on the detailed route's pinned threads;
+# TOP_ECO_ROUTE=incremental keeps the wires of the nets that the ECO left and
+# routes the touched ones among them (the same script);
 # TOP_ECO_ROUTE=touched routes the touched nets alone among held nets.
 TOP_ECO_ROUTE ?= all
 $(eval $(call top_stamp,$(TOP_ECO_NAME)_reroute,$(TOP_BUILD)/$(TOP_ECO_NAME)_edits.def $(TOP_COMMON) flow/top/eco_reroute.tcl))
 
-ifeq ($(TOP_ECO_ROUTE),all)
+ifneq ($(filter all incremental,$(TOP_ECO_ROUTE)),)
 $(TOP_BUILD)/$(TOP_ECO_NAME).def: $(TOP_BUILD)/$(TOP_ECO_NAME)_reroute.inputs
-	$(TOP_ENV) $(TOP_ECO_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
+	$(TOP_ENV) $(TOP_ECO_ENV) $(if $(filter incremental,$(TOP_ECO_ROUTE)),ECO_KEEP_WIRES=1) TOP_THREADS=$(TOP_ROUTE_THREADS) \
+		openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
 		-log $(TOP_BUILD)/logs/$(TOP_ECO_NAME)_reroute.log flow/top/eco_reroute.tcl
 else
 $(TOP_BUILD)/$(TOP_ECO_NAME).def: $(TOP_BUILD)/$(TOP_ECO_NAME)_route.inputs

@@ -42,7 +42,17 @@ report_stage "routed, extracted"
 # The incremental global route gives the touched nets new guides at the end,
 # and is started in a dry run too: without it, repair_timing's resizing
 # crashed in the global router's callback on swapMaster.
-if {$from eq "5_route"} {
+# A database read from DEF (5_3_abstract) has no guides, and its reroute
+# starts with a global route; a routed database (5_route, or the first
+# round's 5_2_eco) keeps its guides and is updated incrementally.
+set has_guides 0
+foreach net [$block getNets] {
+    if {[llength [$net getGuides]]} {
+        set has_guides 1
+        break
+    }
+}
+if {$has_guides} {
     global_route -start_incremental
 }
 
@@ -622,6 +632,106 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "ECO: $skewed delay buffers ahead of capture clocks"
 
+# A LATER LEAF OF THE SAME TREE
+# A register still short whose leaf can't take a delay buffer (other
+# registers on it launch with too little slack) moves to a sibling leaf of
+# its own tree whose clock comes later by at least its shortfall: in the
+# second round of build-3, four count registers of stream 7 missed by 11 to
+# 13 ps on clknet_leaf_17, 28 ps ahead of their neighbours' leaves, where
+# the leaf's own launches had 27.7 ps to spare. The move is made only if
+# the new leaf's driver lies within sibling_reach, if the register's own
+# launches spare the later clock at SS with the setup margin, and if its
+# data pins spare it at FF with the hold margin.
+set sibling_reach 30.0
+proc leaf_arrivals {net} {
+    set slow ""
+    set fast ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/CLK]
+        if {![llength $pin]} continue
+        set slow [get_property $pin arrival_max_rise]
+        set fast [get_property $pin arrival_min_rise]
+        if {$slow ne "" && $fast ne ""} break
+    }
+    list $slow $fast
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree]} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    dict lappend leaf_nets $tree [list $net {*}[pin_xy $driver]]
+}
+set sibling_moves 0
+# The paths are read before any move: a path object does not outlive an
+# edit of the netlist.
+set short_endpoints {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend short_endpoints [list [get_full_name [get_property $path endpoint]] [expr {-[get_property $path slack]}]]
+}
+foreach item $short_endpoints {
+    lassign $item endpoint_name short
+    set endpoint [get_pins $endpoint_name]
+    set inst [$endpoint instance]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {![llength $clock_pin]} continue
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set net [$iterm getNet]
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree] || ![dict exists $leaf_nets $tree]} continue
+    lassign [leaf_arrivals $net] slow_now fast_now
+    if {$slow_now eq "" || $fast_now eq ""} continue
+    lassign [pin_xy $iterm] x y
+    set launch ""
+    foreach out [get_pins -quiet [get_full_name $inst]/Q*] {
+        set slack [get_property $out slack_max]
+        if {$slack ne "" && ($launch eq "" || $slack < $launch)} {
+            set launch $slack
+        }
+    }
+    set hold ""
+    foreach data_pin [get_pins -quiet [get_full_name $inst]/*] {
+        if {[get_property $data_pin direction] ne "input" || [get_name $data_pin] eq "CLK"} continue
+        set slack [get_property $data_pin slack_min]
+        if {$slack ne "" && ($hold eq "" || $slack < $hold)} {
+            set hold $slack
+        }
+    }
+    set best ""
+    foreach leaf [dict get $leaf_nets $tree] {
+        lassign $leaf leaf_net leaf_x leaf_y
+        if {$leaf_net eq $net} continue
+        if {[ord::dbu_to_microns [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]] > $sibling_reach} continue
+        lassign [leaf_arrivals $leaf_net] slow fast
+        if {$slow eq "" || $fast eq ""} continue
+        set later [expr {$slow - $slow_now}]
+        set later_fast [expr {$fast - $fast_now}]
+        if {$later < $short} continue
+        if {$launch ne "" && $launch - $later < $setup_margin} continue
+        if {$hold ne "" && $hold - $later_fast < $hold_margin} continue
+        if {$best eq "" || $later < [lindex $best 1]} {
+            set best [list $leaf_net $later $later_fast]
+        }
+    }
+    if {$best eq ""} {
+        puts [format "ECO leaf: %s left, %.1f ps short (launch %s, hold %s)" [get_full_name $inst] $short $launch $hold]
+        continue
+    }
+    lassign $best leaf_net later later_fast
+    puts [format "ECO leaf: %s %s -> %s, %.1f ps later at SS and %.1f at FF (short %.1f, launch %s, hold %s)" \
+        [get_full_name $inst] [$net getName] [$leaf_net getName] $later $later_fast $short $launch $hold]
+    touch_net $net
+    $iterm disconnect
+    $iterm connect $leaf_net
+    touch_net $leaf_net
+    incr sibling_moves
+}
+puts "ECO: $sibling_moves registers moved to a later leaf of their tree"
+if {$sibling_moves} {
+    refresh_parasitics
+}
+
 # HOLD
 # Each endpoint within the margin of a hold miss at FF gets one delay cell
 # ahead of it a round, so that a chain grows where one cell is not enough.
@@ -711,7 +821,7 @@ dict for {name net} $touched {
     puts $out $name
 }
 close $out
-if {$from eq "5_route"} {
+if {$has_guides} {
     global_route -end_incremental -congestion_report_file $build/reports/${eco_name}_congestion.rpt
 }
 write_db $build/${eco_name}_edits.odb

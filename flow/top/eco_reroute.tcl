@@ -15,6 +15,10 @@ read_db $build/${eco_name}_edits.odb
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# With ECO_KEEP_WIRES=1 (TOP_ECO_ROUTE=incremental) the nets that the ECO
+# left keep their wires, and the router routes the touched ones, whose wires
+# eco.tcl removed, among them.
+set keep [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES) eq "1"}]
 set removed 0
 set guided 0
 set nets 0
@@ -25,7 +29,7 @@ foreach net [[ord::get_db_block] getNets] {
         incr guided
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && !$keep} {
         odb::dbWire_destroy $wire
         incr removed
     }
