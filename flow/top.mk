@@ -121,69 +121,75 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_LAYOUT_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/5_route.log flow/top/detail_route.tcl
 
 # ECO
-# Part of the flow: make signoff takes the routed top through one ECO round
-# (5_2_eco) before the abstract and final stages. A pass at TT
+# Part of the flow: make signoff takes the routed top through three ECO
+# rounds before the abstract and final stages. In each, a pass at TT
 # (eco_clock.tcl) picks stronger drivers for clock nets with a pin near
-# sign-off's clock slew limit. The edits (eco.tcl) then extract the routed
-# database and make the clock, fanout, port skew, setup and hold changes: cells on paths near
-# a setup miss go to SLVT, whose layouts match, clocks get delay where
-# their registers can spare it, and endpoints near a hold miss get delay
-# cells. The whole top is then routed again on the kept guides
-# (TOP_ECO_ROUTE=all, below). make top-final TOP_ABSTRACT_FROM=5_route
-# leaves the ECO out; for a second round, make top-eco
-# TOP_ECO_FROM=5_3_abstract TOP_ECO_NAME=5_4_eco TOP_ECO_PREFIX=eco_r2,
-# then make top-final TOP_ABSTRACT_FROM=5_4_eco.
+# sign-off's clock slew limit, or a buffer halfway to the far pins where no
+# driver serves. The edits (eco.tcl) then extract the routed database and
+# make the clock, fanout, port skew, setup and hold changes: cells on paths
+# near a setup miss go to SLVT, whose layouts match, clocks get delay where
+# their registers can spare it, registers still short move to a later leaf
+# of their tree, and endpoints near a hold miss get delay cells.
+# Round 1 (5_route to 5_2_eco) routes the whole top again on the kept guides;
+# rounds 2 and 3 (to 5_4_eco and 5_6_eco) keep the wires of the nets that
+# they leave and route the touched ones among them, so that their estimates
+# hold (build-3: round 1's whole reroute moved setup by 10 ps and hold by
+# 36 ps from its estimate; round 2's incremental route by 0.2 and 0).
+# make top-final TOP_ABSTRACT_FROM=5_route leaves the ECO out, and
+# TOP_ABSTRACT_FROM=5_2_eco or 5_4_eco stops after round 1 or 2.
 TOP_ECO_THREADS := 12
-# A round starts from TOP_ECO_FROM and writes TOP_ECO_NAME; a second round
-# takes the first's routed database read on the abstract, with prefix and
-# name of its own. TOP_ECO_SPEF gives sign-off's extraction of the database,
+# TOP_ECO_SPEF gives sign-off's extraction of round 1's database, and
 # TOP_ECO_FREED nets whose wires must be routed again with the touched ones.
-TOP_ECO_FROM ?= 5_route
-TOP_ECO_NAME ?= 5_2_eco
-TOP_ECO_PREFIX ?= eco
 TOP_ECO_SPEF ?=
 TOP_ECO_FREED ?=
-# The clock slew pass (eco_clock.tcl, at TT) extracts the routed wires when
-# TOP_ECO_SPEF is empty and writes them as TOP_ECO_FROM.spef, which the edits
-# then read.
-TOP_ECO_ENV = ECO_FROM=$(TOP_ECO_FROM) ECO_NAME=$(TOP_ECO_NAME) ECO_PREFIX=$(TOP_ECO_PREFIX) ECO_FREED="$(TOP_ECO_FREED)"
-TOP_ECO_READ_SPEF = $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF),$(TOP_BUILD)/$(TOP_ECO_FROM).spef)
-$(eval $(call top_stamp,$(TOP_ECO_NAME)_edit,$(TOP_BUILD)/$(TOP_ECO_FROM).odb $(TOP_COMMON) $(TILE_VIEWS)/trg_tile_typical.lib flow/top/eco_clock.tcl flow/top/eco.tcl flow/common/spef_patch.py $(TOP_ECO_SPEF)))
-$(eval $(call top_stamp,$(TOP_ECO_NAME)_route,$(TOP_BUILD)/$(TOP_ECO_NAME)_edits.def $(TOP_COMMON) flow/top/eco_route.py flow/top/eco_splice.py))
 
-top-eco: $(TOP_BUILD)/$(TOP_ECO_NAME).def
+# A round: $(1) the database it starts from, $(2) its name, $(3) the prefix
+# of its cells, $(4) its route: all (the whole top again on the kept guides),
+# incremental (the touched nets among the kept wires, the same script), or
+# touched (the touched nets alone among held nets, eco_route.py and
+# eco_splice.py). The clock pass extracts the routed wires when no SPEF is
+# given and writes them as $(1).spef, which the edits then read.
+define top_eco_round
+$(eval $(call top_stamp,$(2)_edit,$(TOP_BUILD)/$(1).odb $(TOP_COMMON) $(TILE_VIEWS)/trg_tile_typical.lib flow/top/eco_clock.tcl flow/top/eco.tcl flow/common/spef_patch.py $(if $(filter 5_route,$(1)),$(TOP_ECO_SPEF))))
+$(eval $(call top_stamp,$(2)_route,$(TOP_BUILD)/$(2)_edits.def $(TOP_COMMON) flow/top/eco_route.py flow/top/eco_splice.py))
+$(eval $(call top_stamp,$(2)_reroute,$(TOP_BUILD)/$(2)_edits.def $(TOP_COMMON) flow/top/eco_reroute.tcl))
 
-$(TOP_BUILD)/$(TOP_ECO_NAME)_edits.def: $(TOP_BUILD)/$(TOP_ECO_NAME)_edit.inputs
-	$(TOP_ENV) $(TOP_ECO_ENV) $(if $(TOP_ECO_SPEF),ECO_SPEF=$(TOP_ECO_SPEF)) TILE_LIB_TYPICAL=$(TILE_VIEWS)/trg_tile_typical.lib \
+$(TOP_BUILD)/$(2)_edits.def: $(TOP_BUILD)/$(2)_edit.inputs
+	$$(TOP_ENV) ECO_FROM=$(1) ECO_NAME=$(2) ECO_PREFIX=$(3) ECO_FREED="$(if $(filter 5_route,$(1)),$(TOP_ECO_FREED))" \
+		$(if $(and $(filter 5_route,$(1)),$(TOP_ECO_SPEF)),ECO_SPEF=$(TOP_ECO_SPEF)) TILE_LIB_TYPICAL=$(TILE_VIEWS)/trg_tile_typical.lib \
 		TOP_THREADS=$(TOP_ECO_THREADS) openroad -exit -no_init -threads $(TOP_ECO_THREADS) \
-		-log $(TOP_BUILD)/logs/$(TOP_ECO_NAME)_clock.log flow/top/eco_clock.tcl
-	$(TOP_ENV) $(TOP_ECO_ENV) ECO_SPEF=$(TOP_ECO_READ_SPEF) TOP_THREADS=$(TOP_ECO_THREADS) openroad -exit -no_init -threads $(TOP_ECO_THREADS) \
-		-log $(TOP_BUILD)/logs/$(TOP_ECO_NAME).log flow/top/eco.tcl
+		-log $(TOP_BUILD)/logs/$(2)_clock.log flow/top/eco_clock.tcl
+	$$(TOP_ENV) ECO_FROM=$(1) ECO_NAME=$(2) ECO_PREFIX=$(3) ECO_FREED="$(if $(filter 5_route,$(1)),$(TOP_ECO_FREED))" \
+		ECO_SPEF=$(if $(and $(filter 5_route,$(1)),$(TOP_ECO_SPEF)),$(TOP_ECO_SPEF),$(TOP_BUILD)/$(1).spef) \
+		TOP_THREADS=$(TOP_ECO_THREADS) openroad -exit -no_init -threads $(TOP_ECO_THREADS) \
+		-log $(TOP_BUILD)/logs/$(2).log flow/top/eco.tcl
 
-# TOP_ECO_ROUTE=all (the default) routes the whole edited top again on the
-# kept guides (eco_reroute.tcl), on the detailed route's pinned threads;
-# TOP_ECO_ROUTE=incremental keeps the wires of the nets that the ECO left and
-# routes the touched ones among them (the same script);
-# TOP_ECO_ROUTE=touched routes the touched nets alone among held nets.
-TOP_ECO_ROUTE ?= all
-$(eval $(call top_stamp,$(TOP_ECO_NAME)_reroute,$(TOP_BUILD)/$(TOP_ECO_NAME)_edits.def $(TOP_COMMON) flow/top/eco_reroute.tcl))
-
-ifneq ($(filter all incremental,$(TOP_ECO_ROUTE)),)
-$(TOP_BUILD)/$(TOP_ECO_NAME).def: $(TOP_BUILD)/$(TOP_ECO_NAME)_reroute.inputs
-	$(TOP_ENV) $(TOP_ECO_ENV) $(if $(filter incremental,$(TOP_ECO_ROUTE)),ECO_KEEP_WIRES=1) TOP_THREADS=$(TOP_ROUTE_THREADS) \
-		openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
-		-log $(TOP_BUILD)/logs/$(TOP_ECO_NAME)_reroute.log flow/top/eco_reroute.tcl
+ifeq ($(4),touched)
+$(TOP_BUILD)/$(2).def: $(TOP_BUILD)/$(2)_route.inputs
+	$$(TOP_ENV) ECO_FROM=$(1) ECO_NAME=$(2) ECO_PREFIX=$(3) TOP_THREADS=$(TOP_ECO_THREADS) openroad -python -exit -threads $(TOP_ECO_THREADS) \
+		flow/top/eco_route.py > $(TOP_BUILD)/logs/$(2)_route.log 2>&1
+	python3 flow/top/eco_splice.py $(TOP_BUILD)/$(2)_edits.def $(TOP_BUILD)/$(2)_routed.def \
+		$(TOP_BUILD)/$(2)_routed_nets.txt $$@
 else
-$(TOP_BUILD)/$(TOP_ECO_NAME).def: $(TOP_BUILD)/$(TOP_ECO_NAME)_route.inputs
-	$(TOP_ENV) $(TOP_ECO_ENV) TOP_THREADS=$(TOP_ECO_THREADS) openroad -python -exit -threads $(TOP_ECO_THREADS) \
-		flow/top/eco_route.py > $(TOP_BUILD)/logs/$(TOP_ECO_NAME)_route.log 2>&1
-	python3 flow/top/eco_splice.py $(TOP_BUILD)/$(TOP_ECO_NAME)_edits.def $(TOP_BUILD)/$(TOP_ECO_NAME)_routed.def \
-		$(TOP_BUILD)/$(TOP_ECO_NAME)_routed_nets.txt $@
+$(TOP_BUILD)/$(2).def: $(TOP_BUILD)/$(2)_reroute.inputs
+	$$(TOP_ENV) ECO_NAME=$(2) $(if $(filter incremental,$(4)),ECO_KEEP_WIRES=1) TOP_THREADS=$(TOP_ROUTE_THREADS) \
+		openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
+		-log $(TOP_BUILD)/logs/$(2)_reroute.log flow/top/eco_reroute.tcl
 endif
 
-# The routed DEF, from the ECO (5_2_eco, the default) or from the router
-# (5_route), read on the tile's current abstract.
-TOP_ABSTRACT_FROM ?= 5_2_eco
+$(TOP_BUILD)/$(2).odb: $(TOP_BUILD)/$(2).def ;
+endef
+
+TOP_ECO_ROUTE ?= all
+$(eval $(call top_eco_round,5_route,5_2_eco,eco,$(TOP_ECO_ROUTE)))
+$(eval $(call top_eco_round,5_2_eco,5_4_eco,eco_r2,incremental))
+$(eval $(call top_eco_round,5_4_eco,5_6_eco,eco_r3,incremental))
+
+top-eco: $(TOP_BUILD)/5_6_eco.def
+
+# The routed DEF, from the ECO's last round (5_6_eco, the default), an
+# earlier round or the router (5_route), read on the tile's current abstract.
+TOP_ABSTRACT_FROM ?= 5_6_eco
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb ;
 $(eval $(call top_stamp,abstract,$(TOP_BUILD)/$(TOP_ABSTRACT_FROM).def $(TOP_COMMON) flow/top/abstract.tcl))
 
