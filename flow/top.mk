@@ -121,7 +121,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_LAYOUT_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/5_route.log flow/top/detail_route.tcl
 
 # ECO
-# Part of the flow: make signoff takes the routed top through three ECO
+# Part of the flow: make signoff takes the routed top through four ECO
 # rounds before the abstract and final stages. In each, a pass at TT
 # (eco_clock.tcl) picks stronger drivers for clock nets with a pin near
 # sign-off's clock slew limit, or a buffer halfway to the far pins where no
@@ -131,12 +131,12 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 # their registers can spare it, registers still short move to a later leaf
 # of their tree, and endpoints near a hold miss get delay cells.
 # Round 1 (5_route to 5_2_eco) routes the whole top again on the kept guides;
-# rounds 2 and 3 (to 5_4_eco and 5_6_eco) keep the wires of the nets that
+# rounds 2 to 4 (to 5_4_eco, 5_6_eco and 5_8_eco) keep the wires of the nets that
 # they leave and route the touched ones among them, so that their estimates
 # hold (build-3: round 1's whole reroute moved setup by 10 ps and hold by
 # 36 ps from its estimate; round 2's incremental route by 0.2 and 0).
 # make top-final TOP_ABSTRACT_FROM=5_route leaves the ECO out, and
-# TOP_ABSTRACT_FROM=5_2_eco or 5_4_eco stops after round 1 or 2.
+# TOP_ABSTRACT_FROM=5_2_eco, 5_4_eco or 5_6_eco stops after an earlier round.
 TOP_ECO_THREADS := 12
 # TOP_ECO_SPEF gives sign-off's extraction of round 1's database, and
 # TOP_ECO_FREED nets whose wires must be routed again with the touched ones.
@@ -184,12 +184,13 @@ TOP_ECO_ROUTE ?= all
 $(eval $(call top_eco_round,5_route,5_2_eco,eco,$(TOP_ECO_ROUTE)))
 $(eval $(call top_eco_round,5_2_eco,5_4_eco,eco_r2,incremental))
 $(eval $(call top_eco_round,5_4_eco,5_6_eco,eco_r3,incremental))
+$(eval $(call top_eco_round,5_6_eco,5_8_eco,eco_r4,incremental))
 
-top-eco: $(TOP_BUILD)/5_6_eco.def
+top-eco: $(TOP_BUILD)/5_8_eco.def
 
-# The routed DEF, from the ECO's last round (5_6_eco, the default), an
+# The routed DEF, from the ECO's last round (5_8_eco, the default), an
 # earlier round or the router (5_route), read on the tile's current abstract.
-TOP_ABSTRACT_FROM ?= 5_6_eco
+TOP_ABSTRACT_FROM ?= 5_8_eco
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb ;
 $(eval $(call top_stamp,abstract,$(TOP_BUILD)/$(TOP_ABSTRACT_FROM).def $(TOP_COMMON) flow/top/abstract.tcl))
 

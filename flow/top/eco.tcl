@@ -308,6 +308,103 @@ foreach net $split_nets {
 }
 legalize
 
+# DATA SLEW AT SS
+# A net whose load pins see more than sign-off's 0.32 ns at SS on the
+# extracted wires, and which the fanout splits above left, gets a stronger
+# driver of the same function: first the same cell in SLVT (same layout),
+# then larger sizes in its own flavour and in SLVT, until every load is
+# under slew_target. In build-3, 27 pins missed at sign-off (0.348 ns at
+# worst), 26 of them on one repair buffer (BUFx2) driving 36 loads over
+# 170 um; the ECO's own slew report had listed them since round 1.
+set slew_limit 320.0
+set slew_target 300.0
+proc slew_candidates {master} {
+    if {![regexp {^(.+)x([0-9]+)(p[0-9]+)?(f|DC)?_ASAP7_75t_(L|R|SL)$} $master -> base size fraction suffix flavour]} {
+        return {}
+    }
+    set current [expr {$size + ($fraction eq "" ? 0.0 : "0.[string range $fraction 1 end]")}]
+    set list {}
+    if {$flavour ne "SL"} {
+        lappend list ${base}x${size}${fraction}${suffix}_ASAP7_75t_SL
+    }
+    set larger {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set name [$other getName]
+            if {![regexp {^(.+)x([0-9]+)(p[0-9]+)?(f|DC)?_ASAP7_75t_(L|R|SL)$} $name -> b n fr suf fl]} continue
+            if {$b ne $base || ($fl ne $flavour && $fl ne "SL")} continue
+            set value [expr {$n + ($fr eq "" ? 0.0 : "0.[string range $fr 1 end]")}]
+            if {$value <= $current} continue
+            lappend larger [list $value [expr {$fl eq "SL"}] $name]
+        }
+    }
+    foreach item [lsort -real -index 0 [lsort -integer -index 1 $larger]] {
+        lappend list [lindex $item 2]
+    }
+    return $list
+}
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+set slew_nets {}
+# Judged against the target, so that pins just under the limit on the
+# ECO's extraction are taken too (sign-off's own read 2.9 ps over on a pin
+# that the ECO's had under it); the tighter limit stays for this session.
+set_max_transition $slew_target [current_design]
+report_check_types -max_slew -violators > $build/reports/${eco_name}_slew_before.rpt
+set slew_in [open $build/reports/${eco_name}_slew_before.rpt]
+set slew_lines [split [read $slew_in] "\n"]
+close $slew_in
+foreach line $slew_lines {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+        dict set slew_nets [get_full_name $net] 1
+    }
+}
+set slew_resized 0
+foreach name [dict keys $slew_nets] {
+    set net [get_nets $name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        puts "ECO slew: $name left, no single cell driver"
+        continue
+    }
+    set inst [$driver instance]
+    set before [get_property $inst ref_name]
+    set worst [net_worst_slew $net]
+    set chosen ""
+    foreach master [slew_candidates $before] {
+        replace_cell $inst $master
+        set now [net_worst_slew $net]
+        if {$now <= $slew_target} {
+            set chosen $master
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        replace_cell $inst $before
+        puts [format "ECO slew: %s left, %.1f ps behind %s and no candidate under %.1f" $name $worst $before $slew_target]
+        continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    dict set movable [$db_inst getName] 1
+    touch_inst_resized $db_inst
+    incr slew_resized
+    puts [format "ECO slew: %s %s -> %s, worst load %.1f -> %.1f ps" [get_full_name $inst] $before $chosen $worst [net_worst_slew $net]]
+}
+puts "ECO: $slew_resized drivers strengthened for data slew"
+legalize
+
 # PARASITICS OF THE CHANGED NETS
 # The extracted SPEF with each changed or new net replaced by a star of wires
 # from its driver, at about the resistance and capacitance per um that the
