@@ -278,6 +278,15 @@ utilization over the core.
      - 0
      - 0 router violations, DRC and LVS clean
      - 52,973 cells
+   * - ``build-3``
+     - both levels on a new machine; top on the tile's early views, interlock asks from free-clock registers, far sinks on their own tree, three ECO rounds
+     - tile signed off; top sign-off FAIL (28 pass; data slew, and a stale pending row)
+     - -19.5 at global route; +16.5 (sign-off)
+     - -34 at global route; 0
+     - +21.5 at global route; +15.0 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 53,654 cells
 
 Records
 -------
@@ -309,6 +318,7 @@ Records
 * ``top-15.rst``: margins at the repair after global route, routed and signed off
 * ``top-16.rst``: the ECO round on ``top-15``'s database, the whole top routed again and signed off
 * ``build-2.rst``: ``make signoff`` from a clean checkout with the ECO round, stopped at hand-in after the top's GDS
+* ``build-3.rst``: both levels rebuilt on a new machine with the top laid out on the tile's early views, the interlock's asks from free-clock registers, far sinks on their own tree, and three ECO rounds
 * ``bench-1.rst``: the top bench finds the timestamp one cycle early
 * ``bench-2.rst``: three more top runs for the surviving mutants
 * ``bench-3.rst``: top bench bookkeeping, and one more mutant caught

@@ -9,28 +9,28 @@ trg_tile,core_area_um2,9088.82
 trg_tile,die_area_um2,9305.31
 trg_tile,excepted_endpoints,0
 trg_tile,exceptions,2
-trg_tile,hold_slack_ns,0.003743
+trg_tile,hold_slack_ns,0.003769
 trg_tile,period_ns,0.889
-trg_tile,power_mw,14.4806
-trg_tile,setup_slack_ns,0.008353
+trg_tile,power_mw,14.4804
+trg_tile,setup_slack_ns,0.008838
 trg_tile,synth_cells,26080
 trg_tile,timed_endpoints,23356
-trg_tile,wire_length_um,257856
+trg_tile,wire_length_um,257858
 trg_top,bench_cycles,3437
 trg_top,bench_virus_end_ns,1938.9
 trg_top,bench_virus_start_ns,158.9
 trg_top,bench_virus_words_per_cycle,8
 trg_top,bench_words_per_cycle,8
-trg_top,cell_area_um2,7217.84
+trg_top,cell_area_um2,7987
 trg_top,core_area_um2,123252
 trg_top,die_area_um2,123970
-trg_top,excepted_endpoints,1576
+trg_top,excepted_endpoints,1578
 trg_top,exceptions,12
-trg_top,hold_slack_ns,-0.019163
+trg_top,hold_slack_ns,0.014972
 trg_top,max_delays_ns,0.889
 trg_top,period_ns,0.889
-trg_top,power_mw,184.309
-trg_top,setup_slack_ns,-0.06181
-trg_top,synth_cells,37257
-trg_top,timed_endpoints,44809
-trg_top,wire_length_um,483921
+trg_top,power_mw,185.456
+trg_top,setup_slack_ns,0.016479
+trg_top,synth_cells,37239
+trg_top,timed_endpoints,44890
+trg_top,wire_length_um,490762

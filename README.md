@@ -26,54 +26,54 @@ Release 1.0 is commit 8ada880. One `make -k -j3 signoff` from a clean
 checkout built both levels from RTL to GDS and views, signed both off and
 ran the own checks in 3 h 23 min on this 15-core, 48 GB machine (`runs/release-1.0.rst`).
 
-The tile is **signed off**: `SIGNOFF PASS trg_tile`, with every figure of
-`tile-8` and `tile-9`.
+The tile is **signed off**: `SIGNOFF PASS trg_tile`, rebuilt on the
+current machine in `build-3` (setup +8.8 ps, hold +3.8 ps; `tile-9` had
++8.4 and +3.7 ps).
 
-The top is **not signed off**: `SIGNOFF FAIL trg_top (not signed off): 26
-passed; failed: electrical; open: slack, clocks`. DRC, LVS, IR, power,
-equivalence, the benches, coverage, mutants and the RTL checks pass. Open
-are setup -61.8 ps at SS (173 endpoints), hold -19.2 ps at FF (12
-endpoints), port skew 50.3 ps against 44.45 ps (214 of 620 port registers,
-the strip rows early after routing), 4 clock pins at 73.3 ps of slew at TT
-against 60 ps, and 3 data pins of stream 1 at 0.365 ns against 0.32 ns at
-SS. Each is a row of `signoff/pending`.
+The top is **not signed off**. Its best database is `build-3`'s, after
+three ECO rounds (`runs/build-3.rst`): `SIGNOFF FAIL trg_top (not signed
+off): 28 passed; failed: slack, electrical`. Setup (+16.5 ps at SS), hold
+(+15.0 ps at FF), port skew (36.5 ps against 44.45), clock slew (55.4 ps at
+TT against 60), DRC, LVS, routing, IR (0.915%), equivalence, benches,
+coverage and mutants all pass. `slack` failed only because its pending row
+had nothing left to hold, and the row is gone. `electrical` failed on 27
+data pins at up to 0.348 ns against 0.32 ns at SS, 26 of them behind one
+BUFx2 repair buffer with 36 loads over 170 um. The ECO now strengthens such
+drivers (a fourth round); its run on `build-3`'s database is recorded in
+`runs/build-3.rst` with whatever it reached at hand-in.
 
-The release's top clock (`doc/plan.rst`, Clocking) builds the gates halves
-by position and puts delay common to a root's groups ahead of it
-(`runs/top-14.rst`). That met setup and hold at global route on `top-12`'s
-placement, and removed the in-group skew that bound `top-12`, but sign-off
-found -62.5 ps of setup on the BIST interlock's broadcast nets, which the
-repair at global route had read as met. `top-15` (after the release) adds
-margins at that repair and smaller clock gate clusters. Its sign-off has
-setup -32.9 ps at 22 endpoints (TNS -0.24 ns), all in the arbiter, with
-hold (+2.7 ps at FF), port skew and data slew met and 3 clock pins at 62.5 ps
-(`runs/top-15.rst`). It is the best top so far, but not the release's
-database, and it is not signed off either.
-`top-16` took `top-15`'s database through the ECO round that `make
-signoff` now runs (clock drivers at TT, port-skew and capture-clock delay,
-SLVT, sizing, hold cells, the whole top routed again): setup -29.5 ps at SS
-(84 endpoints, the broadcast paths from the configuration units into stream
-2's capture), hold +6.0 ps, clock slew, port skew and data slew met, DRC
-and LVS clean; not signed off (`runs/top-16.rst`).
+What closed the top's timing in `build-3`:
 
-`build-2` ran `make -k -j3 signoff` from a clean checkout at commit c01a3cf
-on a new machine of the same kind. The tile was rebuilt and signed off
-with every figure of `tile-9`. Every stage ran two to three times slower
-than in release 1.0 (the top's global route eight times), so the run had
-only reached the top's views after 6 h 27 min. The top's sign-off and
-own checks had not run at hand-in, and the 6-hour limit for a whole
-`make signoff` is not met on this machine (`runs/build-2.rst`). The flow's
-figures for that top: setup -47.4 ps after routing, +0.1 ps estimated after
-the ECO's edits, the reroute clean. One clock pin (stream 7's
-`trig_present`, 72.7 ps at TT) has a wire too long for any driver.
+* the BIST interlock's asks (march start, arm, clear) decoded into
+  free-clock registers, so the broadcast no longer launches behind the
+  decode gate (RTL, cycle behaviour unchanged);
+* far clock sinks moved to the nearest leaf of their own tree at the tree
+  stage instead of a buffer that made them 100 ps late (it had launched the
+  worst 368 setup paths);
+* later ECO rounds that keep the unchanged wires, whose estimates held
+  within 0.2 ps, and a step that moves a short register to a later leaf of
+  its tree.
 
-All figures below come from release 1.0's run unless a run is named.
+`make signoff` now lays the top out on the tile's early views while the tile
+is routed in detail. In `build-3` the tile was signed off 1 h 49 min after
+the start and the top's first ECO round had ended after 4 h 17 min; rounds
+2 and 3 and the top's sign-off were run with make's command line by hand
+(`runs/build-3.rst`). No single `make signoff` of the final commit has been
+timed from a clean checkout yet.
+
+The earlier history: release 1.0 (commit 8ada880, `runs/release-1.0.rst`)
+signed off the tile and not the top (setup -61.8 ps, hold -19.2 ps, port
+skew, clock and data slew); `top-15` and `top-16` added margins and the
+first ECO round (-32.9 and -29.5 ps); `build-2` (`runs/build-2.rst`) did
+not finish within 6 hours on this machine.
+
+The table gives release 1.0's figures where no later run is named.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile: setup +8.4 ps, hold +3.7 ps; top: setup -61.8 ps (173 endpoints, TNS -2.12 ns), hold -19.2 ps at FF (12 endpoints) | release 1.0 |
+| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile: setup +8.8 ps, hold +3.8 ps; top: setup +16.5 ps, hold +15.0 ps at FF | `build-3` (top after ECO round 3) |
 | Readout clock 1.6 ns, asynchronous; scan shift 100 MHz | constrained in both modes; met at the top | release 1.0 |
-| Port skew at port registers at most 44.45 ps (top) | 50.3 ps, 214 of 620 port registers over (0 in `top-12` and `top-14`) | release 1.0 |
+| Port skew at port registers at most 44.45 ps (top) | 36.5 ps | `build-3` (top after ECO round 3) |
 | Tile I/O budgets 400 ps in, 355 ps out | met in the tile's sign-off; port skew 17.1 ps | release 1.0 |
 | Tile latency at most 7 cycles | 6 | release 1.0 |
 | Throughput 8 words per cycle (576 Gb/s) | 8.000 | release 1.0, top bench |
@@ -110,34 +110,22 @@ Closed:
   margin of their sum (`runs/hotspots-1.rst`, `make ir-hotspots-tile`,
   `make ir-hotspots-top`).
 * CI in three lanes, 9 to 10 minutes in a fresh clone with an empty HOME.
+* The top's setup, hold, port skew and clock slew at sign-off, with DRC,
+  LVS, routing and IR (`build-3`, after three ECO rounds).
 
 Open (each in `signoff/pending` where sign-off or an own check reports it):
 
-* Top setup and hold. The binding paths are the BIST interlock (a start
-  request from any stream's configuration unit, accepted by the BIST
-  controller and broadcast as `march_block` to every capture and
-  configuration unit in one cycle) and the arbiter's `send_record`. Their
-  broadcast nets' placement buffers wander along the column, and the repair
-  at global route reads them as met. Attempts: the tree built to the plan
-  (`top-12`), a chain per gate (`top-13`), gates trees by position and
-  common delay (`top-14`, release 1.0), margins at global route (`top-15`).
-  An RTL stage on the interlock, with the specification first, was not
-  started.
-* Port skew after routing: the strip rows came 27 to 47 ps early in the
-  release, while they met in `top-12` and `top-14`; the tree stage estimates
-  every clock wire on M5.
-* Clock slew at 4 pins and data slew at 3 pins of the release's top.
-* Flat timing (release 1.0): setup -62 ps and hold -19 ps, the top's own
-  misses, and hold -15 ps from the strip rows into tiles 6 and 7. On
-  `top-15` hold is met across the hierarchy and only the top's own setup
-  miss (-33 ps) remains.
-* The ECO round is part of `make signoff` (`top-16`, `build-2`). Its
-  estimates do not hold over the whole reroute: `top-16` read -3.7 ps and
-  signed off at -29.5 ps. A clock pin whose wire is too long for any driver
-  (`build-2`) is listed by the clock pass and left.
-* `make signoff` from a clean checkout took over 6 h 27 min on the current
-  machine (`build-2`), against the 6 hours set for it; the top's global
-  route (single-threaded repair with setup margins) took 1 h 45 min.
+* Top data slew: 27 pins over 0.32 ns at SS in `build-3`'s round 3, the
+  only check of the top's sign-off that still fails. The fourth ECO round
+  that strengthens their drivers is recorded in `runs/build-3.rst`.
+* `make signoff` of one commit from a clean checkout, timed by stage
+  within 6 hours: `build-3` was restarted once and changed between stages,
+  and its rounds 2 to 4 were run by hand with make's command line.
+* Flat timing across the hierarchy on the final top (its pending row holds
+  release 1.0's figures; `build-3`'s own checks are in its record).
+* Hold repair at the top's global route takes 45 minutes and puts in 9,286
+  scan-shift hold cells (3,064 functional) for a 25 ps margin; the margin
+  is not split by mode.
 * Hot spots found but not cleared at either level (`runs/hotspots-1.rst`).
 * The review's at-risk cases CK-2 (FF balance after routing) and CK-14 (EM
   on the trunk, unchecked).
