@@ -180,3 +180,34 @@ over 80 loads. Commit 66c8ca4 adds a slew step (drivers of such nets to
 SLVT or a larger size) and a fourth round. The trg_top:slack pending row
 was removed after this run; trg_top:clocks and trg_top:electrical had been
 removed before it.
+
+Own checks on round 3's database (the same make run)::
+
+    CHECK vt_top PASS 6.6% SLVT of 280726 cells (limit 28%)
+    CHECK fourstate_top PASS 0 unknown control samples
+    CHECK flat_timing PASS setup 0.016 ns hold 0.004 ns
+    CHECK bist_netlist PASS march passed on all eight SRAMs, 1280 reads and 1280 writes at each SRAM's pins
+    CHECK bist_netlist FAIL failing SRAMs 3, SRAM 3 first at address 0x5a bit 37 (2760.3 ns)   (planted fault, expected)
+    CHECK views PASS setup 16.5 ps hold 15.0 ps, slacks within 0.000 of 5 ps and tree within 0.000 of 1 ps
+
+Flat timing across both levels passes (+16 ps setup, +4 ps hold), so its
+pending row, which held release 1.0's figures, was removed.
+
+ECO round 4
+-----------
+
+``make -o build/top/5_6_eco.odb -o build/top/5_6_eco.def
+build/top/5_8_eco.def`` at commit 66c8ca4 (the ``-o`` keeps round 3's
+database, whose edit stage the new ``eco.tcl`` would otherwise redo),
+20:20:55 to 20:45:18. Round 3's routed database read setup +16.5 ps and
+hold +15.0 ps; no clock pin over 56 ps at TT. The slew step strengthened
+``fanout8951`` (BUFx2 L to BUFx3 L: 348.4 to 269.0 ps on its loads) and the
+drivers of two scan inputs (SDFHx1 L to SL: 321.7 to 282.1 ps and 300.7 to
+261.9 ps); four scan-enable nets over 0.30 ns in this session, which sign-off
+holds constant in both modes, were left. Two hold cells; 16 nets routed
+among the kept wires, 0 violations. Estimate after the edits: setup
++16.5 ps, hold +15.0 ps.
+
+The final stage then ran with ``-o build/top/5_8_eco.def``, and sign-off
+ran into ``build/signoff/trg_top_r4`` (round 3's folder was still being
+read by its own checks).

@@ -111,7 +111,9 @@ Closed:
   `make ir-hotspots-top`).
 * CI in three lanes, 9 to 10 minutes in a fresh clone with an empty HOME.
 * The top's setup, hold, port skew and clock slew at sign-off, with DRC,
-  LVS, routing and IR (`build-3`, after three ECO rounds).
+  LVS, routing and IR, and flat timing across both levels (+16 ps setup,
+  +4 ps hold), four-state, SLVT share, BIST on the routed netlist and the
+  views check on the same database (`build-3`, after three ECO rounds).
 
 Open (each in `signoff/pending` where sign-off or an own check reports it):
 
@@ -121,8 +123,6 @@ Open (each in `signoff/pending` where sign-off or an own check reports it):
 * `make signoff` of one commit from a clean checkout, timed by stage
   within 6 hours: `build-3` was restarted once and changed between stages,
   and its rounds 2 to 4 were run by hand with make's command line.
-* Flat timing across the hierarchy on the final top (its pending row holds
-  release 1.0's figures; `build-3`'s own checks are in its record).
 * Hold repair at the top's global route takes 45 minutes and puts in 9,286
   scan-shift hold cells (3,064 functional) for a 25 ps margin; the margin
   is not split by mode.
