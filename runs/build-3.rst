@@ -211,3 +211,40 @@ among the kept wires, 0 violations. Estimate after the edits: setup
 The final stage then ran with ``-o build/top/5_8_eco.def``, and sign-off
 ran into ``build/signoff/trg_top_r4`` (round 3's folder was still being
 read by its own checks).
+
+Sign-off of round 4's database, 20:51:41 to 21:25:59
+(``signoff run signoff/trg_top.toml --record -j 8 --out build/signoff/trg_top_r4``,
+with ``signoff/pending`` empty)::
+
+    PASS  slack        36 of 36 items passed: setup +16.5 ps at SS, hold +14.9 ps at FF (func)
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed: port skew 36.5 ps, clock slew 55.4 ps at TT
+    PASS  drc, lvs, routing, ir (0.915%), power, equiv, bench, coverage, mutants, gatesim, macros, sdc, constrained
+    SIGNOFF PASS trg_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The top's IR maps (``runs/top_ir_vdd.png``, ``runs/top_ir_vss.png``) and
+its layout picture (``runs/top_route.png``) are drawn from this database;
+``runs/signoff.csv`` holds this run's figures. The top's hand-off views were
+written again from it (``make top-views``).
+
+Own checks on round 4's database, started after its sign-off with
+``TOP_SIGNOFF_OUT=build/signoff/trg_top_r4``::
+
+    CHECK vt_top PASS 6.6% SLVT of 280728 cells (limit 28%)
+
+Flat timing and four-state were running at hand-in; scan shift, BIST on
+the netlist, the power report and the views check were not run on this
+database (they passed on round 3's, above, which differs by three drivers
+and two hold cells).
+
+Not done
+--------
+
+* No ``make signoff`` of one commit from a clean checkout: this run was
+  restarted once and its flow changed between stages, and rounds 2 to 4 and
+  the last sign-off were started by hand. The committed flow (four rounds,
+  the slew step, the later-leaf step) has not been run whole, so its wall
+  time against the 6-hour limit is not measured. The stages that ran here
+  add up to about 4 h 35 min from the tile's start to round 4's sign-off.
+* The hold repair at global route (25 ps margin, 45 minutes, 9,286
+  scan-shift hold cells) was left as it is.

@@ -12,7 +12,7 @@ in-band on the streams.
 
 ![Routed top](runs/top_route.png)
 
-The routed top of release 1.0 (225.1 x 550.8 um, M3 to M7 shown): eight
+The signed-off top of `build-3` (225.1 x 550.8 um, M3 to M7 shown): eight
 tiles in one column on the west, SRAM columns A and B on the east with the
 shared logic in the channels. The placed top with a legend of units is in
 `runs/top_place.png` (run `top-12`), the routed tile in `runs/tile_route.png`.
@@ -30,17 +30,19 @@ The tile is **signed off**: `SIGNOFF PASS trg_tile`, rebuilt on the
 current machine in `build-3` (setup +8.8 ps, hold +3.8 ps; `tile-9` had
 +8.4 and +3.7 ps).
 
-The top is **not signed off**. Its best database is `build-3`'s, after
-three ECO rounds (`runs/build-3.rst`): `SIGNOFF FAIL trg_top (not signed
-off): 28 passed; failed: slack, electrical`. Setup (+16.5 ps at SS), hold
-(+15.0 ps at FF), port skew (36.5 ps against 44.45), clock slew (55.4 ps at
-TT against 60), DRC, LVS, routing, IR (0.915%), equivalence, benches,
-coverage and mutants all pass. `slack` failed only because its pending row
-had nothing left to hold, and the row is gone. `electrical` failed on 27
-data pins at up to 0.348 ns against 0.32 ns at SS, 26 of them behind one
-BUFx2 repair buffer with 36 loads over 170 um. The ECO now strengthens such
-drivers (a fourth round); its run on `build-3`'s database is recorded in
-`runs/build-3.rst` with whatever it reached at hand-in.
+The top is **signed off** on `build-3`'s database after four ECO rounds:
+`SIGNOFF PASS trg_top: 30 passed; not applicable: frozen, antenna,
+rebuilt, record` (`runs/build-3.rst`, sign-off run of 20:51 to 21:26 UTC
+at commit 66c8ca4's flow). Setup +16.5 ps at SS, hold +14.9 ps at FF, port
+skew 36.5 ps against 44.45, clock slew 55.4 ps at TT against 60, data slew
+met at SS, DRC, LVS, routing, IR (0.915% against 1.9%), equivalence,
+benches, coverage and mutants pass. The fourth round strengthened the
+driver of 26 data pins that had missed the slew limit after round 3. The
+project's own checks ran on round 3's database (flat timing +16 / +4 ps,
+four-state, scan shift, SLVT 6.6%, BIST on the routed netlist, power,
+views); round 4 changed three drivers and added two hold cells, and the own
+checks of round 4's database are listed in the record as far as they ran.
+This database was not made by one `make signoff` of one commit (see below).
 
 What closed the top's timing in `build-3`:
 
@@ -71,9 +73,9 @@ The table gives release 1.0's figures where no later run is named.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile: setup +8.8 ps, hold +3.8 ps; top: setup +16.5 ps, hold +15.0 ps at FF | `build-3` (top after ECO round 3) |
+| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile: setup +8.8 ps, hold +3.8 ps; top: setup +16.5 ps, hold +14.9 ps at FF | `build-3` (top after ECO round 4) |
 | Readout clock 1.6 ns, asynchronous; scan shift 100 MHz | constrained in both modes; met at the top | release 1.0 |
-| Port skew at port registers at most 44.45 ps (top) | 36.5 ps | `build-3` (top after ECO round 3) |
+| Port skew at port registers at most 44.45 ps (top) | 36.5 ps | `build-3` (top after ECO round 4) |
 | Tile I/O budgets 400 ps in, 355 ps out | met in the tile's sign-off; port skew 17.1 ps | release 1.0 |
 | Tile latency at most 7 cycles | 6 | release 1.0 |
 | Throughput 8 words per cycle (576 Gb/s) | 8.000 | release 1.0, top bench |
@@ -110,19 +112,18 @@ Closed:
   margin of their sum (`runs/hotspots-1.rst`, `make ir-hotspots-tile`,
   `make ir-hotspots-top`).
 * CI in three lanes, 9 to 10 minutes in a fresh clone with an empty HOME.
-* The top's setup, hold, port skew and clock slew at sign-off, with DRC,
-  LVS, routing and IR, and flat timing across both levels (+16 ps setup,
+* The top signed off (`build-3`, after four ECO rounds): setup, hold, port
+  skew, clock and data slew, DRC, LVS, routing and IR; flat timing across both levels (+16 ps setup,
   +4 ps hold), four-state, SLVT share, BIST on the routed netlist and the
-  views check on the same database (`build-3`, after three ECO rounds).
+  views check on round 3's database.
 
 Open (each in `signoff/pending` where sign-off or an own check reports it):
 
-* Top data slew: 27 pins over 0.32 ns at SS in `build-3`'s round 3, the
-  only check of the top's sign-off that still fails. The fourth ECO round
-  that strengthens their drivers is recorded in `runs/build-3.rst`.
 * `make signoff` of one commit from a clean checkout, timed by stage
   within 6 hours: `build-3` was restarted once and changed between stages,
-  and its rounds 2 to 4 were run by hand with make's command line.
+  and its rounds 2 to 4 and the top's last sign-off were run with make's
+  command line and the signoff command. The committed flow runs the four
+  rounds itself; that flow has not been run whole.
 * Hold repair at the top's global route takes 45 minutes and puts in 9,286
   scan-shift hold cells (3,064 functional) for a 25 ps margin; the margin
   is not split by mode.
