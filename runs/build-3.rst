@@ -231,8 +231,9 @@ Own checks on round 4's database, started after its sign-off with
 ``TOP_SIGNOFF_OUT=build/signoff/trg_top_r4``::
 
     CHECK vt_top PASS 6.6% SLVT of 280728 cells (limit 28%)
+    CHECK fourstate_top PASS 0 unknown control samples
 
-Flat timing and four-state were running at hand-in; scan shift, BIST on
+Flat timing was still running at hand-in; scan shift, BIST on
 the netlist, the power report and the views check were not run on this
 database (they passed on round 3's, above, which differs by three drivers
 and two hold cells).
@@ -246,5 +247,7 @@ Not done
   the slew step, the later-leaf step) has not been run whole, so its wall
   time against the 6-hour limit is not measured. The stages that ran here
   add up to about 4 h 35 min from the tile's start to round 4's sign-off.
+* CI (``.ci/run`` in a fresh clone with an empty HOME) passed at commits
+  8c0e655 (675 s), 3e53483 (676 s) and 0e21a49 (631 s).
 * The hold repair at global route (25 ps margin, 45 minutes, 9,286
   scan-shift hold cells) was left as it is.

@@ -40,8 +40,8 @@ benches, coverage and mutants pass. The fourth round strengthened the
 driver of 26 data pins that had missed the slew limit after round 3. The
 project's own checks ran on round 3's database (flat timing +16 / +4 ps,
 four-state, scan shift, SLVT 6.6%, BIST on the routed netlist, power,
-views); round 4 changed three drivers and added two hold cells, and the own
-checks of round 4's database are listed in the record as far as they ran.
+views); round 4 changed three drivers and added two hold cells; on its
+database SLVT share and four-state pass, and the rest were not run (record).
 This database was not made by one `make signoff` of one commit (see below).
 
 What closed the top's timing in `build-3`:
