@@ -61,6 +61,36 @@ flat-timing:
 		-top_spef '$(TOP_SIGNOFF_OUT)/parasitics/{corner}.spef' -tile_spef '$(TILE_SIGNOFF_OUT)/parasitics/{corner}.spef' \
 		-sdc func=$(FLAT_SDC_FUNC) -sdc shift=$(FLAT_SDC_SHIFT) -corners '$(FLAT_CORNERS)' -build $(CHECKS_BUILD)/flat-timing
 
+# CLOCK BALANCE
+# Clock arrival by group on a routed top, in one openroad session a corner, because with both corners loaded the
+# timer mixed them. The SPEF path takes {corner}.
+CLOCK_BALANCE_ODB ?= $(TOP_FINAL_ODB)
+CLOCK_BALANCE_SPEF ?= $(TOP_SIGNOFF_OUT)/parasitics/{corner}.spef
+CLOCK_BALANCE_CORNERS ?= SS FF
+
+.PHONY: clock-balance-top trunk-current-top
+
+clock-balance-top:
+	mkdir -p $(CHECKS_BUILD)/clock_balance
+	set -o pipefail; for corner in $(CLOCK_BALANCE_CORNERS); do \
+		$(TOP_ENV) BALANCE_ODB=$(CLOCK_BALANCE_ODB) BALANCE_SPEF='$(CLOCK_BALANCE_SPEF)' BALANCE_CORNER=$$corner \
+			openroad -exit -no_init -threads 2 scripts/clock_balance.tcl 2>&1 | tee $(CHECKS_BUILD)/clock_balance/$$corner.log \
+			|| exit 1; \
+	done
+
+# TRUNK CURRENT
+# Current in the clock nets above the leaves of a routed top at TT. The edge time sets the rms and peak figures.
+# The trunk buffers drove edges of 10 to 38 ps at TT on the signed-off top, and 25 ps is taken for all of them.
+TRUNK_CURRENT_ODB ?= $(TOP_FINAL_ODB)
+TRUNK_CURRENT_SPEF ?= $(TOP_SIGNOFF_OUT)/parasitics/TT.spef
+TRUNK_CURRENT_EDGE_PS ?= 25
+TRUNK_CURRENT_LIBERTY ?= $(foreach vt,$(TOP_VT),$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz)
+
+trunk-current-top:
+	python3 scripts/trunk_current.py $(TRUNK_CURRENT_ODB) --spef $(TRUNK_CURRENT_SPEF) \
+		--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --liberty $(TRUNK_CURRENT_LIBERTY) \
+		--voltage 0.7 --frequency-ghz 1.125 --edge-ps $(TRUNK_CURRENT_EDGE_PS) --build $(CHECKS_BUILD)/trunk_current
+
 # SELF-TEST
 # Each script on a bad input from tests/cases must fail for the stated reason, and pass on the good one.
 SELFTEST = $(CHECKS_BUILD)/selftest
@@ -78,7 +108,7 @@ FLAT_CASE = tclsh scripts/flat_timing.tcl -top_netlist $(CASES)/flat_timing_top.
 HOTSPOT_CASE = python3 scripts/ir_hotspots.py --power $(CASES)/ir_hotspots_power.tcl --def $(CASES)/ir_hotspots_case.def \
 	--lef $(CASES)/ir_hotspots_case.lef --bin-um 5 --name ir_hotspots_case --json $(SELFTEST)/ir-hotspots.json
 
-checks-selftest: power-report-selftest
+checks-selftest: power-report-selftest equiv-top-config equiv-top-config-bad
 	scripts/expect.sh FAIL 'UNKNOWN eg_trig' \
 		python3 scripts/fourstate.py tile $(CASES)/fourstate_tile_bad.v --build $(SELFTEST)/fourstate
 	scripts/expect.sh PASS . \
@@ -292,3 +322,18 @@ bist-netlist:
 	scripts/expect.sh FAIL 'failing SRAMs $(BIST_FAULT_SRAM), SRAM $(BIST_FAULT_SRAM) first at address 0x$(BIST_FAULT_ADDRESS) bit $(BIST_FAULT_BIT) \(' \
 		timeout $(BIST_TIMEOUT) vvp -n $(BIST_BUILD)/fault/bench.vvp +fault_sram=$(BIST_FAULT_SRAM) \
 		+fault_address=$(BIST_FAULT_ADDRESS) +fault_bit=$(BIST_FAULT_BIT) +fault_value=$(BIST_FAULT_VALUE)
+
+# TOP_CONFIG EQUIVALENCE
+# top_config against its version before the free-clock asks of 1cd19ac, on every output from the cycle after
+# reset. EQUIV_TOP_CONFIG names the version under test, and the bad case decodes the clear ask from the stop bit.
+EQUIV_BUILD ?= build/equiv
+EQUIV_TOP_CONFIG ?= rtl/top/top_config.sv
+
+.PHONY: equiv-top-config equiv-top-config-bad
+
+equiv-top-config:
+	scripts/equiv_top_config.sh $(EQUIV_TOP_CONFIG) $(EQUIV_BUILD)/top_config
+
+equiv-top-config-bad:
+	scripts/expect.sh FAIL 'failed assertion top_config_miter\.cmd_stop_equal' \
+		scripts/equiv_top_config.sh $(CASES)/top_config_bad.sv $(EQUIV_BUILD)/top_config_bad
