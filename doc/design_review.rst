@@ -214,10 +214,16 @@ that shows each one.
      - Balance at FF. The BUFx4 chains are cells and shrink more than the
        tile path's trunk wire, so the worst pair (a tile register against a
        top group) is 32 ps apart at placement, and routing detours on the
-       400 um trunk add about 0.43 ps per ps of extra wire.
-     - holds at placement, at risk after routing
-     - the port skew and hold checks judge it
-     - arrival table at FF at global route (``top-12``), sign-off hold at FF
+       400 um trunk add about 0.43 ps per ps of extra wire. On the routed
+       top of ``build-3`` the worst pair is 52.3 ps at FF (tile 2 at
+       366.5 ps against the shared gates half at 314.2 ps), and 47.8 ps
+       without the gates half. The strip rows run 26 to 48 ps ahead of the
+       tiles at FF, against 10 to 30 ps at SS.
+     - fails as a balance after routing; hold and port skew still met
+     - the port skew and hold checks judge it; hold cells of class "port"
+       cover the strip rows
+     - ``make clock-balance-top`` on the routed top, sign-off hold at FF
+       (+14.9 ps) and port skew (36.5 ps)
    * - CK-3
      - Strip row into tile ingress, setup at SS. The pin is reached about
        130 ps after the ingress mean against the tile's 400 ps.
@@ -293,11 +299,16 @@ that shows each one.
      - one port buffer per branch
      - ``top-13`` tree stage
    * - CK-14
-     - Electromigration on the trunk. At minimum width the port net carries
-       about 0.4 mA rms, which no check of the flow judges.
-     - at risk, unchecked
-     - none yet
+     - Electromigration on the trunk. The routed tree nets of ``build-3``
+       are all at the default width of their layers. The largest current
+       is on ``clk_spine_net`` (BUFx24, 299 um on M5 and M7, 60 fF): 0.46
+       mA rms and 3.4 mA peak at TT for 25 ps edges, 19 mA/um on M5. The
+       port net carries 0.10 mA rms, since a repair buffer splits it from
+       the spine. The kit's technology LEF gives no current density
+       limit, so nothing judges these figures.
+     - unjudged, no kit limit
      - none
+     - ``make trunk-current-top`` (figures only)
    * - CK-15
      - Delay chains after a split. Each chain buffer that only one side of a
        path has is derated apart on launch and capture, so two groups under
@@ -315,3 +326,138 @@ that shows each one.
      - gates halves built by position, four gates a buffer; a chain per
        early gate against the target
      - ``top-14`` tree stage (gate register means at SS), sign-off setup
+
+Later moves of the tree stage and the ECO
+-----------------------------------------
+
+Two later changes move clock sinks: the tree stage moves a far sink to the
+nearest leaf of its own tree within 80 um before it tries a halfway
+buffer, and the ECO moves a register that is still short of hold, and
+whose leaf can take no delay, to a later leaf of the same tree within
+30 um. Rows CK-17 to CK-28 were worked from the code, the logs and the
+sign-off reports of ``build-3``, with no new run, apart from the arrival
+table of ``make clock-balance-top`` on the same database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 16 24 14
+
+   * - Id
+     - Case
+     - Verdict
+     - Action
+     - Covered by
+   * - CK-17
+     - A far sink lands in another group's balance. A tree is the tree
+       builder's root net, one per free half or strip row, and a sink looks
+       only at leaves of its own tree. In ``build-3`` the two moved sinks
+       (stream 1 ``post_left[1]``, 4.8 um, and stream 6 ``fill[2]``,
+       1.8 um) arrive with their new leaves within 0.4 ps at sign-off.
+     - holds
+     - none
+     - ``make clock-balance-top``, tree stage log
+   * - CK-18
+     - A gated register moved behind another clock gate, or onto
+       ``ro_clk``. Gated registers hang on gate outputs and gates-half nets,
+       which never have the ``clknet_leaf_`` form that both moves search,
+       and ``ro_clk`` leaves have another form. The ECO's far buffer is
+       driven from the pin's own net. No move can change function.
+     - holds
+     - a check that both leaves share a root would keep this true if the
+       tree builder's names change
+     - none (the scan shift simulation runs with every gate open)
+   * - CK-19
+     - Strip rows and ``ro_clk`` are outside both moves, because their
+       leaf names don't match. A far strip register would still get the
+       halfway buffer that left ``fill[2]`` 98 ps late, against the port
+       skew limit of 44.45 ps. ``build-3`` had none.
+     - at risk
+     - find a tree's leaves by walking from its root, and never put a
+       halfway buffer on a port register
+     - sign-off port skew, the ECO's port skew report
+   * - CK-20
+     - Port registers the flow doesn't list. Sign-off counts 620 port
+       registers on ``clk``: the 616 strip registers and the four scan
+       chain ends that drive ``scan_out``. The worst of all is a chain end
+       (``u_readout.g_slot[5].stored[108]``, 36.5 ps at FF). The flow lists
+       only the ``st_*`` registers, so its port step and both moves ignore
+       the chain ends. Today they are all gated and can't move.
+     - holds, at risk if the chains are stitched again
+     - add the ``scan_out`` drivers to the flow's port register list
+     - sign-off port skew
+   * - CK-21
+     - Clock slew after a move at the tree stage. The 80 um reach has no
+       slew, load or arrival check, and ``top-12`` read 82 ps at TT on
+       routed sinks about 100 um from their leaf. The moved pins of
+       ``build-3`` read 15.2 and 18.4 ps at TT.
+     - holds in ``build-3``, at risk near the reach
+     - derive the reach from the 60 ps TT limit, or estimate the slew at
+       the new leaf before the move
+     - the ECO's TT clock pass, sign-off clock slew at TT
+   * - CK-22
+     - SS against FF scaling of a move. The later-leaf delta is cells
+       (two BUFx4 of round 1): 55.2 ps at SS, 39.8 at TT and 30.9 at FF,
+       a ratio of 0.56, where the step predicted 54.7 and 27.7. A long
+       wire at the tree stage scales less, since the kit has one RC set.
+     - holds for cells, at risk for long tree-stage moves
+     - read the candidate leaf's arrival at SS and FF at the tree stage and
+       prefer one within about 10 ps of the old leaf
+     - tree-stage hold repair, sign-off hold at FF
+   * - CK-23
+     - The ECO's halfway BUFx8 on a far pin has no room check, unlike the
+       skew and port delays. Round 1 gave ``u_drain.header[19]`` one
+       (67.9 to 22.3 ps of slew at TT), and it now arrives 40.0 ps after
+       its former siblings at SS and 23.2 ps at FF. Round 2 did the same
+       to stream 0 ``write_ptr[1]`` (39.5 and 25.0 ps).
+     - holds in ``build-3``, at risk
+     - try the own-tree move first, else apply the same room check
+     - the ECO's setup and hold steps, sign-off setup and hold
+   * - CK-24
+     - The later-leaf move chose a leaf 54.7 ps later for a 13.1 ps
+       shortfall. It takes the least-late qualifying leaf but sets no upper
+       bound, and within 30 um only leaves that the skew step had already
+       delayed are 13 ps later, so the steps come one BUFx4 (about 27 ps)
+       at a time. The four moved registers had 201 to 375 ps of launch
+       slack, so setup didn't suffer.
+     - at risk, overshoots by 41.6 ps at SS
+     - cap the added delay at the shortfall plus the setup margin, or
+       drive the short registers from a BUFx4 of their own
+     - the ECO's hold step, sign-off hold at FF
+   * - CK-25
+     - Scan shift hold into a register moved later. The step reads hold on
+       every data pin, SI included. It predicted ``count[3]`` at 20.9 ps
+       and ``count[5]`` at 19.7 ps, and the next hold step found both SI
+       pins under 15 ps and added a hold cell to each: the prediction was
+       at least 5 ps optimistic, because it samples one register a leaf on
+       parasitics from before the moves.
+     - holds after repair
+     - time again after each move and undo one that leaves hold under the
+       margin
+     - the ECO's hold step, sign-off hold at FF in shift
+   * - CK-26
+     - Load and slew of the receiving leaf, which the later-leaf step
+       doesn't check. Leaf 18 of stream 7 took four registers and now has
+       14 on a BUFx8, at 20.8 to 23.5 ps at TT.
+     - holds
+     - none
+     - the next round's TT pass, sign-off clock slew at TT
+   * - CK-27
+     - Moves across ECO rounds. A later round can strengthen the new
+       leaf's driver or give a moved register a far buffer, and no round
+       keeps a record of earlier moves. In ``build-3`` round 2 added a far
+       buffer on a leaf that round 1 had upsized (55.9 ps estimated,
+       63.5 ps extracted). Round 4 moved nothing.
+     - holds in ``build-3``, at risk
+     - list moved registers in each round's report and keep them out of
+       later moves
+     - each round's estimate, sign-off
+   * - CK-28
+     - SRAM clock pins. Neither move touches them, and each hangs alone on
+       its stream's SRAM net. Sign-off's 60 ps clock slew check counts the
+       register pins and not the 16 macro clock pins. Six of the eight
+       SRAM clock pins are 64.5 to 109.3 ps at TT (stream 6 at 109.3 ps,
+       wire-made), within the SRAM view's own 227 ps limit.
+     - the moves hold, SRAM clock slew is outside the 60 ps check
+     - state which limit applies at macro clock pins, and if it is 60 ps,
+       place each SRAM's clock buffer beside its pin
+     - none for a 60 ps limit
