@@ -218,7 +218,8 @@ that shows each one.
        top of ``build-3`` the worst pair is 52.3 ps at FF (tile 2 at
        366.5 ps against the shared gates half at 314.2 ps), and 47.8 ps
        without the gates half. The strip rows run 26 to 48 ps ahead of the
-       tiles at FF, against 10 to 30 ps at SS.
+       tiles at FF, against 10 to 30 ps at SS. Release 1.1's top gives
+       54.2 ps at FF (the same pair).
      - fails as a balance after routing; hold and port skew still met
      - the port skew and hold checks judge it; hold cells of class "port"
        cover the strip rows

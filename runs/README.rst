@@ -287,6 +287,15 @@ utilization over the core.
      - 0
      - 0 router violations, DRC and LVS clean
      - 53,654 cells
+   * - ``release-1.1``
+     - both levels, one ``make signoff`` of commit 167ab3d from a clean checkout, four ECO rounds run by make
+     - both levels signed off; every own check passes
+     - -19.5 at global route; +17.3 (sign-off)
+     - -34 at global route; 0
+     - +21.5 at global route; +14.0 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 53,662 cells, 76.3%
 
 Records
 -------
@@ -319,6 +328,7 @@ Records
 * ``top-16.rst``: the ECO round on ``top-15``'s database, the whole top routed again and signed off
 * ``build-2.rst``: ``make signoff`` from a clean checkout with the ECO round, stopped at hand-in after the top's GDS
 * ``build-3.rst``: both levels rebuilt on a new machine with the top laid out on the tile's early views, the interlock's asks from free-clock registers, far sinks on their own tree, and three ECO rounds
+* ``release-1.1.rst``: one ``make signoff`` of one commit from a clean checkout, both levels signed off, timed by stage
 * ``bench-1.rst``: the top bench finds the timestamp one cycle early
 * ``bench-2.rst``: three more top runs for the surviving mutants
 * ``bench-3.rst``: top bench bookkeeping, and one more mutant caught

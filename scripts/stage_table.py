@@ -27,7 +27,7 @@ STAGES = [
     ("tile fill and GDS", "tile/final.inputs", "tile/6_final.gds"),
     ("tile views", "tile/views.inputs", "dir:tile/views"),
     ("tile sign-off", "after:tile views", "signoff/trg_tile/report.json"),
-    ("top synthesis", "top/synth.inputs", "top/synth.v"),
+    ("top synthesis", "after:tile early views", "top/synth.v"),
     ("top floorplan", "top/floorplan.inputs", "top/2_floorplan.odb"),
     ("top placement", "top/place.inputs", "top/3_place.odb"),
     ("top tree", "top/cts_tree.inputs", "top/4_1_cts_tree.odb"),
