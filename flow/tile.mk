@@ -44,7 +44,7 @@ $(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/synth.inputs
 	cp $(TILE_ORFS_RESULTS)/1_2_yosys.v $@
 
 # FLOORPLAN, PINS, GRID, TAPS AND SCAN FLOPS
-$(eval $(call tile_stamp,floorplan,$(TILE_BUILD)/1_synth.v $(TILE_COMMON) flow/tile/floorplan.tcl flow/tile/pdn.tcl))
+$(eval $(call tile_stamp,floorplan,$(TILE_BUILD)/1_synth.v $(TILE_COMMON) flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/common/pdn_edges.tcl))
 
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 
@@ -64,7 +64,7 @@ $(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/place.inputs
 	$(TILE_OPENROAD) -log $(TILE_BUILD)/logs/3_place.log flow/tile/place.tcl
 
 # CLOCK TREE
-$(eval $(call tile_stamp,cts,$(TILE_BUILD)/3_place.odb $(TILE_COMMON) flow/tile/cts.tcl))
+$(eval $(call tile_stamp,cts,$(TILE_BUILD)/3_place.odb $(TILE_COMMON) flow/tile/cts.tcl flow/common/spread.tcl))
 
 tile-cts: $(TILE_BUILD)/4_cts.odb
 

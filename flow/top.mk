@@ -78,7 +78,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs | $(TOP_LAYOUT_LIB_SLOW) $(TOP_L
 # FLOORPLAN, PINS, TAPS, GRID AND SCAN FLOPS
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
-$(eval $(call top_stamp,floorplan,$(TOP_NETLIST) $(TOP_LAYOUT_COMMON) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl signoff/trg_top.toml))
+$(eval $(call top_stamp,floorplan,$(TOP_NETLIST) $(TOP_LAYOUT_COMMON) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/common/pdn_edges.tcl signoff/trg_top.toml))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	mkdir -p $(TOP_BUILD)/logs
@@ -96,7 +96,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.inputs
 top-cts: $(TOP_BUILD)/4_cts.odb
 
 $(eval $(call top_stamp,cts_tree,$(TOP_BUILD)/3_place.odb $(TOP_LAYOUT_COMMON) flow/top/cts.tcl))
-$(eval $(call top_stamp,cts,$(TOP_BUILD)/4_1_cts_tree.odb $(TOP_LAYOUT_COMMON) flow/top/cts_repair.tcl))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/4_1_cts_tree.odb $(TOP_LAYOUT_COMMON) flow/top/cts_repair.tcl flow/common/spread.tcl))
 
 $(TOP_BUILD)/4_1_cts_tree.odb: $(TOP_BUILD)/cts_tree.inputs
 	$(TOP_LAYOUT_OPENROAD) -log $(TOP_BUILD)/logs/4_1_cts_tree.log flow/top/cts.tcl

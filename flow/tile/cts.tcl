@@ -24,6 +24,8 @@ report_stage "after the tree"
 # REPAIR
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+source flow/common/spread.tcl
+spread_clock_cells 4
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -22,6 +22,8 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 # Setup repair waits for global routing: at the tree it spent over 40
 # minutes on clock gate enables, which sizing cannot recover.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+source flow/common/spread.tcl
+spread_clock_cells 4
 detailed_placement
 check_placement -verbose
 global_connect

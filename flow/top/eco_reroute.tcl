@@ -42,7 +42,21 @@ if {$guided == 0} {
     puts "ECO reroute: [expr {$nets - $guided}] nets without guides"
 }
 
-detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -droute_end_iter 12 -verbose 1
+# A round that kept every net's wires has nothing to route: in release 1.1
+# the fourth round found no edit and its detailed route still took 19
+# minutes. Such a round writes the edited database as it is.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    incr unrouted
+}
+if {$keep && $unrouted == 0} {
+    puts "ECO reroute: every net keeps its wires, nothing to route"
+} else {
+    puts "ECO reroute: $unrouted nets to route"
+    detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -droute_end_iter 12 -verbose 1
+}
 check_antennas
 report_design_area
 

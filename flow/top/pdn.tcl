@@ -21,52 +21,87 @@ if {$bump_x0 < 8} {
 }
 set bump_y0 [expr {($die_h - floor(($die_h - 16) / $bump_pitch) * $bump_pitch) / 2}]
 
-# CORE GRID
-# M7 at 5.4 um over the tiles and the M8 mesh at 5 um carry the tiles'
-# current sideways from the bump columns. With 25 mW a tile they keep the
-# drop from the bumps to the tile pins near 1.1% of the supply, against the
-# top's share of 1.9%.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.5
+source flow/common/pdn_edges.tcl
 
-# Four M9 straps of each net run under every bump column, 13.6 um across,
-# so that a 16 um pad lands on all four.
-foreach shift {-6 -2 2 6} {
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch - 1.6}] \
-        -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_x0 + $shift - $core_x0}] -starts_with POWER
+proc top_grid {extra} {
+    upvar bump_x0 bump_x0 bump_pitch bump_pitch core_x0 core_x0
+    # CORE GRID
+    # M7 at 5.4 um and the M8 mesh at 5 um carry the tiles' current sideways
+    # from the bump columns. With 25 mW a tile they keep the drop from the
+    # bumps to the tile pins near 1.1% of the supply, against the top's share
+    # of 1.9%.
+    define_pdn_grid -name core -voltage_domains CORE -pins M9
+    add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.5
+    # Row-end M5 straps, one net each, centred where pdn_row_end_straps put them.
+    foreach strap $extra {
+        lassign $strap net centre
+        add_pdn_stripe -grid core -layer M5 -nets $net -width 0.12 -pitch 2.16 \
+            -offset [expr {$centre - $core_x0}] -number_of_straps 1
+    }
+
+    # Four M9 straps of each net run under every bump column, 13.6 um across,
+    # so that a 16 um pad lands on all four.
+    foreach shift {-6 -2 2 6} {
+        add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch - 1.6}] \
+            -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_x0 + $shift - $core_x0}] -starts_with POWER
+    }
+
+    add_pdn_connect -grid core -layers {M1 M2}
+    add_pdn_connect -grid core -layers {M2 M5}
+    add_pdn_connect -grid core -layers {M5 M6}
+    # Cut pitches keep V6 and V8 at the spacing that the DRC deck wants; the
+    # default via arrays are denser.
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid core -layers {M7 M8}
+    add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+    # TILES
+    # Sign-off draws each tile's 21 mA into the top's grid at one node, and
+    # in release 1.1 these feed nodes were the worst VSS points and four of
+    # the worst VDD regions of the virus map (4.3 to 6.4 mV). Over each tile
+    # the grid has its own M7, each net at 2.7 um instead of the core's
+    # 5.4 um, which doubles the straps and the M6 to M7 vias onto the tile's
+    # M6 pins. The top's signals use about 3% of the M7 tracks over the
+    # tiles (12 mm of M7 wire over 8 tiles in release 1.1). With release
+    # 1.1's placement, OpenROAD's solver put the worst VSS drop at 4.69 mV
+    # with these straps against 6.40 mV without.
+    define_pdn_grid -macro -cells trg_tile -name tile -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+    add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.296
+    add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid tile -layers {M7 M8}
+
+    # SRAMS
+    # M5 straps cross the SRAM's M4 supply stripes, and M6 and M7 above them
+    # reach the core grid's M8.
+    define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+    add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+    add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.08
+    add_pdn_connect -grid sram -layers {M4 M5}
+    add_pdn_connect -grid sram -layers {M5 M6}
+    add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+    add_pdn_connect -grid sram -layers {M7 M8}
 }
 
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# Cut pitches keep V6 and V8 at the spacing that the DRC deck wants; the
-# default via arrays are denser.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
-
-# TILES
-# The core grid's M7 straps cross every tile and land on its M6 pins.
-define_pdn_grid -macro -cells trg_tile -name tile -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
-
-# SRAMS
-# M5 straps cross the SRAM's M4 supply stripes, and M6 and M7 above them
-# reach the core grid's M8.
-define_pdn_grid -macro -cells fakeram_256x128 -name sram -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.08
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid sram -layers {M7 M8}
-
+# The grid is drawn once to find the row ends, at the die's edges and beside
+# the macros' halos, that it leaves without an M5 strap of a net within a
+# quarter of the 2.16 um pitch, and drawn again with a strap of that net at
+# each of them. In release 1.1 the first strap of the rows in the channel
+# between the SRAM columns and east of them stood 1.4 to 1.8 um in, and the
+# clock buffers at these row ends were the worst VDD points outside the tiles.
+top_grid {}
+pdngen
+set row_end_straps [pdn_row_end_straps M5 vertical {VDD VSS} 0.12 0.2 0.54]
+puts "Row-end straps: [llength $row_end_straps] ($row_end_straps)"
+pdngen -ripup
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+top_grid $row_end_straps
 pdngen
 
 # FEED POINTS
