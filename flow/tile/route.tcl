@@ -28,7 +28,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+# Setup is repaired to a margin. Release 1.1's tile lost 7.1 ps from this
+# estimate to sign-off (+15.9 to +8.8 ps), and with no margin the repair
+# stops at the first positive slack: in the first build of the hot-spot grid
+# it left a clock gate enable at +4.8 ps, driven by an INVx1 through 14 fF.
+# 20 ps covers that loss and keeps sign-off above release 1.1's slack.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement

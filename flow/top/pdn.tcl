@@ -66,8 +66,9 @@ proc top_grid {extra} {
     # the worst VDD regions of the virus map (4.3 to 6.4 mV). Over each tile
     # the grid has its own M7, each net at 2.7 um instead of the core's
     # 5.4 um, which doubles the straps and the M6 to M7 vias onto the tile's
-    # M6 pins. The top's signals use about 3% of the M7 tracks over the
-    # tiles (12 mm of M7 wire over 8 tiles in release 1.1). With release
+    # M6 pins. The top's signals use about 1% of the M7 tracks over the
+    # tiles (12 mm of M7 wire against 1.16 m of track at the 0.064 um pitch
+    # over 8 tiles, release 1.1). With release
     # 1.1's placement, OpenROAD's solver put the worst VSS drop at 4.69 mV
     # with these straps against 6.40 mV without.
     define_pdn_grid -macro -cells trg_tile -name tile -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Before-and-after table of one level's hot-spot work, as reStructuredText.
+
+usage: hotspot_table.py LEVEL BEFORE_LABEL BEFORE_BUILD AFTER_LABEL AFTER_BUILD
+
+LEVEL is tile or top. Each BUILD is a build folder of a whole `make signoff`
+after `make ir-hotspots-LEVEL CHECKS_BUILD=BUILD/checks` has run in it:
+
+* BUILD/signoff/trg_LEVEL/report.json, sign-off's figures (slack by mode and
+  corner, DRC, router violations);
+* BUILD/checks/ir-hotspots-LEVEL/VDD.json and VSS.json (ir_hotspots.py), the
+  drop, its 99th percentile and the hot area of each rail;
+* BUILD/LEVEL/logs/5_1_global_route.log, whose last overflow total is the
+  global route's after its repair;
+* the stage files, whose times give the global and detailed route walls as
+  stage_table.py counts them.
+
+Sign-off gives worst slack, not TNS. TNS is zero where the worst slack of a
+mode and corner is not negative; a negative worst slack stops the script,
+since its TNS would have to be read elsewhere.
+"""
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from stage_table import STAGES, clock, mtime  # noqa: E402
+
+OVERFLOW = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
+ROUTE_STAGES = {
+    "tile": [("global route", ["tile global route"]), ("detailed route", ["tile detailed route"])],
+    "top": [("global route", ["top global route"]), ("detailed route", ["top detailed route"]),
+            ("ECO routes", ["top ECO 1 route", "top ECO 2 route", "top ECO 3 route", "top ECO 4 route"])],
+}
+
+
+def fail(message):
+    sys.exit(f"hotspot_table: {message}")
+
+
+def read_json(path):
+    try:
+        return json.loads(Path(path).read_text())
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def overflow(log):
+    found = None
+    try:
+        lines = Path(log).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {log}: {error}")
+    for line in lines:
+        match = OVERFLOW.match(line.strip())
+        if match:
+            found = int(match.group(3))
+    if found is None:
+        fail(f"{log} has no overflow total")
+    return found
+
+
+def stage_walls(build, level):
+    ends = {}
+    walls = {}
+    for name, start, end in STAGES:
+        if not name.startswith(level + " "):
+            continue
+        end_path = build / end.removeprefix("dir:")
+        if not end_path.exists():
+            continue
+        end_time = mtime(end_path)
+        if start.startswith("after:"):
+            if start[6:] not in ends:
+                continue
+            start_time = ends[start[6:]]
+        else:
+            start_time = mtime(build / start)
+        ends[name] = end_time
+        walls[name] = end_time - start_time
+    result = {}
+    for label, names in ROUTE_STAGES[level]:
+        missing = [name for name in names if name not in walls]
+        if missing:
+            fail(f"{build}: no times for {', '.join(missing)}")
+        result[label] = sum(walls[name] for name in names)
+    return result
+
+
+def side(level, build):
+    build = Path(build)
+    report = read_json(build / "signoff" / f"trg_{level}" / "report.json")
+    figures = report.get("figures")
+    if not isinstance(figures, dict):
+        fail(f"{build}: report.json has no figures")
+    values = {"verdict": report.get("verdict", "missing")}
+    for mode in ("func", "shift"):
+        for corner in ("SS", "FF"):
+            for kind in ("setup", "hold"):
+                key = f"{kind}_slack_{mode}_{corner}_ns"
+                if key not in figures:
+                    fail(f"{build}: report.json has no {key}")
+                values[key] = figures[key] * 1000
+                if kind == "setup" and values[key] < 0:
+                    fail(f"{build}: {key} is negative; its TNS is not in sign-off's figures")
+    for key in ("drc_violations", "router_violations"):
+        if key not in figures:
+            fail(f"{build}: report.json has no {key}")
+        values[key] = figures[key]
+    for rail in ("VDD", "VSS"):
+        spots = read_json(build / "checks" / f"ir-hotspots-{level}" / f"{rail}.json")
+        for key in ("worst_drop_mv", "worst_drop_pct", "p99_drop_mv", "p99_drop_pct", "hot_area_um2", "regions"):
+            if key not in spots:
+                fail(f"{build}: {rail}.json has no {key}")
+        values[rail] = spots
+    values["overflow"] = overflow(build / level / "logs" / "5_1_global_route.log")
+    values["walls"] = stage_walls(build, level)
+    return values
+
+
+def rows(before, after):
+    table = []
+    for rail in ("VDD", "VSS"):
+        for key, name in (("worst_drop", "worst drop"), ("p99_drop", "99th percentile")):
+            table.append((f"{rail} {name}",
+                          *(f"{s[rail][key + '_mv']:.2f} mV ({s[rail][key + '_pct']:.3f}%)" for s in (before, after))))
+        table.append((f"{rail} hot area",
+                      *(f"{s[rail]['hot_area_um2']:.1f} um2, {len(s[rail]['regions'])} regions" for s in (before, after))))
+    for mode in ("func", "shift"):
+        for corner in ("SS", "FF"):
+            for kind in ("setup", "hold"):
+                key = f"{kind}_slack_{mode}_{corner}_ns"
+                extra = ", TNS 0" if kind == "setup" else ""
+                table.append((f"{kind} {mode} {corner}", *(f"{s[key]:+.1f} ps{extra}" for s in (before, after))))
+    table.append(("DRC, router violations", *(f"{s['drc_violations']}, {s['router_violations']}" for s in (before, after))))
+    table.append(("overflow at global route", *(str(s["overflow"]) for s in (before, after))))
+    for label in before["walls"]:
+        table.append((f"{label} wall", *(clock(s["walls"][label]) for s in (before, after))))
+    table.append(("sign-off verdict", before["verdict"], after["verdict"]))
+    return table
+
+
+def main():
+    if len(sys.argv) != 6 or sys.argv[1] not in ROUTE_STAGES:
+        fail("usage: hotspot_table.py tile|top BEFORE_LABEL BEFORE_BUILD AFTER_LABEL AFTER_BUILD")
+    level, before_label, before_build, after_label, after_build = sys.argv[1:]
+    before = side(level, before_build)
+    after = side(level, after_build)
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    for row in [("Figure", before_label, after_label)] + rows(before, after):
+        print(f"   * - {row[0]}")
+        for cell in row[1:]:
+            print(f"     - {cell}")
+
+
+if __name__ == "__main__":
+    main()
