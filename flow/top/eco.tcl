@@ -873,8 +873,15 @@ for {set round 1} {$round <= 4} {incr round} {
             dict set held_back $name $setup
             continue
         }
-        incr eco
+        # An endpoint whose pin has no net in the database (release 1.2's
+        # second round stopped here) is held back and named.
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL"} {
+            puts "ECO: $name held back, no net in the database"
+            dict set held_back $name ""
+            continue
+        }
+        incr eco
         dict set touched [$net getName] $net
         insert_buffer -load_pins $pin -buffer_cell $cell \
             -buffer_name ${prefix}_hold_$eco -net_name ${prefix}_hold_net_$eco
