@@ -382,7 +382,10 @@ table of ``make clock-balance-top`` on the same database.
        chain ends that drive ``scan_out``. The worst of all is a chain end
        (``u_readout.g_slot[5].stored[108]``, 36.5 ps at FF). The flow lists
        only the ``st_*`` registers, so its port step and both moves ignore
-       the chain ends. Today they are all gated and can't move.
+       the chain ends. Today they are all gated and can't move. In release
+       1.2 the ECO's hold step met ``scan_out[3]`` among its hold endpoints
+       and read no net for it in the database; it now holds such an
+       endpoint back by name (commit e928c84).
      - holds, at risk if the chains are stitched again
      - add the ``scan_out`` drivers to the flow's port register list
      - sign-off port skew

@@ -81,10 +81,15 @@ def stage_walls(build, level):
         walls[name] = end_time - start_time
     result = {}
     for label, names in ROUTE_STAGES[level]:
+        # ECO rounds after the one that the abstract was read from are not run.
+        present = [name for name in names if name in walls]
         missing = [name for name in names if name not in walls]
-        if missing:
+        if not present or (missing and label != "ECO routes"):
             fail(f"{build}: no times for {', '.join(missing)}")
-        result[label] = sum(walls[name] for name in names)
+        shown = clock(sum(walls[name] for name in present))
+        if len(names) > 1:
+            shown += f" ({len(present)} rounds)"
+        result[label] = shown
     return result
 
 
@@ -136,7 +141,7 @@ def rows(before, after):
     table.append(("DRC, router violations", *(f"{s['drc_violations']}, {s['router_violations']}" for s in (before, after))))
     table.append(("overflow at global route", *(str(s["overflow"]) for s in (before, after))))
     for label in before["walls"]:
-        table.append((f"{label} wall", *(clock(s["walls"][label]) for s in (before, after))))
+        table.append((f"{label} wall", *(s["walls"][label] for s in (before, after))))
     table.append(("sign-off verdict", before["verdict"], after["verdict"]))
     return table
 

@@ -116,6 +116,11 @@ def main():
     rows = []
     ends = {}
     for name, start, end in STAGES:
+        # The top's later ECO rounds are not run when TOP_ABSTRACT_FROM stops
+        # after an earlier one; a round left out is named.
+        if name.startswith("top ECO ") and not (build / start).exists():
+            print(f"{name}: not run (no {start})")
+            continue
         end_time = mtime(build / end.removeprefix("dir:"))
         start_time = ends[start[6:]] if start.startswith("after:") else mtime(build / start)
         ends[name] = end_time
