@@ -213,7 +213,7 @@ list differs from the grid it has built.
      - horizontal
    * - M7
      - 0.544 um
-     - 5.4 um
+     - 5.4 um; 2.7 um over the tiles
      - vertical
    * - M8
      - 1.6 um
@@ -225,9 +225,24 @@ list differs from the grid it has built.
      - vertical
 
 The tile's supply pins are its M6 straps, 12 of VDD and 12 of VSS, 0.288 um
-wide at a 5.4 um pitch across the width of its core. The top's M7 straps
-cross every tile and land on them. Over each SRAM a grid of M5, M6 and M7
-straps crosses the SRAM's M4 supply stripes and reaches the M8 mesh.
+wide at a 5.4 um pitch across the width of its core; the VDD strap nearest
+the north edge is a row-end strap (below) and breaks the pitch. Over each
+tile the top's grid has M7 straps of its own, each net at 2.7 um, which land
+on the tile's M6 pins through M6 to M7 vias and reach the M8 mesh. Over
+each SRAM a grid of M5, M6 and M7 straps crosses the SRAM's M4 supply
+stripes and reaches the M8 mesh.
+
+Both levels add a strap at a row end that the regular pattern leaves
+without one of a net within a quarter pitch (``flow/common/pdn_edges.tcl``):
+the grid is drawn, the row ends are found by query of the rows and the
+drawn straps, and the grid is drawn again with the added straps. In
+release 1.2 the tile got an M5 VDD strap at its east edge (x 151.6 um) and
+an M6 VDD strap at its north edge, and the top nine M5 straps beside the
+SRAM halos and at the die's west edge. An ECO that moves cells next to a
+row end needs no change to the grid, since the straps stay. Clock tree
+buffers and clock gates were legalized with 4 empty sites on either side
+after each level's tree (``flow/common/spread.tcl``); later legalizations
+do not keep that spacing.
 
 At the plan's estimate of 2.1 W/mm2 at virus activity the frozen die draws
 about 260 mW at 0.7 V, about 8.4 mA per VDD bump (estimate). Drop above the
@@ -666,22 +681,7 @@ the worst tile drop plus the worst top drop at virus power, times 1.25, must
 therefore stay within 3%. The limits share out the 2.4% left at virus power
 as 0.5% for the tile and 1.9% for the top.
 
-.. list-table:: Tile drop at virus power (``tile-8``, unchanged in ``tile-9``)
-   :header-rows: 1
-
-   * - Rail
-     - Worst drop
-     - Times 1.25
-   * - VDD
-     - 0.369% (2.58 mV)
-     - 0.46%
-   * - VSS
-     - 0.335% (2.34 mV)
-     - 0.42%
-
-The top's drop at virus power on release 1.0 and the sum for each rail:
-
-.. list-table::
+.. list-table:: Drop at virus power and the sum for each rail (release 1.2, ``runs/top-17.rst``)
    :header-rows: 1
 
    * - Rail
@@ -690,16 +690,16 @@ The top's drop at virus power on release 1.0 and the sum for each rail:
      - Sum times 1.25
      - Limit
    * - VDD
-     - 0.369%
-     - 0.820% (5.74 mV)
-     - 1.49%
+     - 0.318% (2.23 mV)
+     - 0.613% (4.29 mV)
+     - 1.16%
      - 3%
    * - VSS
-     - 0.335%
-     - 0.914% (6.40 mV)
-     - 1.56%
+     - 0.353% (2.47 mV)
+     - 0.671% (4.70 mV)
+     - 1.28%
      - 3%
 
-The top's worst VSS point is the feed node of tile 0, where sign-off draws
-the tile's whole current, and its worst VDD point a clock buffer at a row
-end in a channel (``runs/hotspots-1.rst`` describes both kinds).
+The top's worst points on both rails are the tiles' feed nodes, where
+sign-off draws each tile's whole current at one node; the tile's are
+clock tree buffers among the comparators (``runs/tile-10.rst``).

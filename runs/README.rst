@@ -296,6 +296,24 @@ utilization over the core.
      - 0
      - 0 router violations, DRC and LVS clean
      - 53,662 cells, 76.3%
+   * - ``tile-10``
+     - tile, hot-spot grid (row-end straps, clock cells spread, 20 ps setup margin at global route), in release 1.2
+     - routed, signed off
+     - +31.2 at global route; +26.6 (sign-off)
+     - 0
+     - +10.0 at global route; +5.1 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 28,392 cells, 51.3%
+   * - ``top-17``
+     - top, hot-spot grid (M7 over the tiles at 2.7 um, row-end straps, clock cells spread), in release 1.2
+     - routed, four ECO rounds, signed off
+     - -5.8 at global route; +17.8 (sign-off)
+     - -14 at global route; 0
+     - +23.0 at global route; +15.1 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 53,194 cells, 76.3%
 
 Records
 -------
@@ -339,3 +357,6 @@ Records
 * ``checks-4.rst``: the top's power report, virus against workload
 * ``checks-5.rst``: the tile's own checks on the new machine
 * ``hotspots-1.rst``: hot spots of the virus IR maps at both levels, and the margin of their sum
+* ``tile-10.rst``: the tile's hot-spot grid, before and after, in release 1.2
+* ``top-17.rst``: the top's hot-spot grid, before and after, and the margin, in release 1.2
+* ``release-1.2.rst``: both levels built with the hot-spot grid in three makes of one folder, signed off, timed by stage
