@@ -171,14 +171,25 @@ $(TOP_BUILD)/$(2).def: $(TOP_BUILD)/$(2)_route.inputs
 	python3 flow/top/eco_splice.py $(TOP_BUILD)/$(2)_edits.def $(TOP_BUILD)/$(2)_routed.def \
 		$(TOP_BUILD)/$(2)_routed_nets.txt $$@
 else
-# An incremental round whose route fails is routed again whole, in a new
-# session: in release 1.2 the second round's router found no access point
-# on a register's scan enable pin among the kept wires (DRT-1231).
+# An incremental round whose route stops on DRT-1231 (a pin without access
+# point among the kept wires, on a net that the edits had not touched: in
+# release 1.2 a register's scan enable pin) is tried again twice in new
+# sessions, each time with the wires of the nets that the failed tries name
+# removed too. If those fail, the round is routed again whole.
 $(TOP_BUILD)/$(2).def: $(TOP_BUILD)/$(2)_reroute.inputs
 	$$(TOP_ENV) ECO_NAME=$(2) $(if $(filter incremental,$(4)),ECO_KEEP_WIRES=1) TOP_THREADS=$(TOP_ROUTE_THREADS) \
 		openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
 		-log $(TOP_BUILD)/logs/$(2)_reroute.log flow/top/eco_reroute.tcl \
-		$(if $(filter incremental,$(4)),|| $$(TOP_ENV) ECO_NAME=$(2) TOP_THREADS=$(TOP_ROUTE_THREADS) \
+		$(if $(filter incremental,$(4)),\
+		|| $$(TOP_ENV) ECO_NAME=$(2) ECO_KEEP_WIRES=1 TOP_THREADS=$(TOP_ROUTE_THREADS) \
+		ECO_FAILED_LOGS="$(TOP_BUILD)/logs/$(2)_reroute.log" \
+		openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
+		-log $(TOP_BUILD)/logs/$(2)_reroute_freed.log flow/top/eco_reroute.tcl \
+		|| $$(TOP_ENV) ECO_NAME=$(2) ECO_KEEP_WIRES=1 TOP_THREADS=$(TOP_ROUTE_THREADS) \
+		ECO_FAILED_LOGS="$(TOP_BUILD)/logs/$(2)_reroute.log $(TOP_BUILD)/logs/$(2)_reroute_freed.log" \
+		openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
+		-log $(TOP_BUILD)/logs/$(2)_reroute_freed2.log flow/top/eco_reroute.tcl \
+		|| $$(TOP_ENV) ECO_NAME=$(2) TOP_THREADS=$(TOP_ROUTE_THREADS) \
 		openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) \
 		-log $(TOP_BUILD)/logs/$(2)_reroute_whole.log flow/top/eco_reroute.tcl)
 endif

@@ -35,6 +35,59 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "ECO reroute: wires of $removed nets removed, $guided of $nets nets with guides"
+
+# ECO_FAILED_LOGS names the logs of earlier tries of this round whose router
+# stopped on DRT-1231 (a pin without an access point among the kept wires,
+# on a net that the edits had not touched: release 1.2's second round, on a
+# register's scan enable pin). The wires of the nets on the pins that those
+# lines name are removed too, so that the router routes them again with the
+# touched ones. A log without such a line, or a line that names no pin or
+# net of the database, stops this try, and the round is then routed whole.
+if {$keep && [info exists ::env(ECO_FAILED_LOGS)] && $::env(ECO_FAILED_LOGS) ne ""} {
+    set block [ord::get_db_block]
+    set freed {}
+    foreach log $::env(ECO_FAILED_LOGS) {
+        set stream [open $log]
+        set lines [lsearch -all -inline [split [read $stream] "\n"] {*DRT-1231*}]
+        close $stream
+        if {![llength $lines]} {
+            error "ECO reroute: $log has no DRT-1231 line"
+        }
+        foreach line $lines {
+            set named 0
+            foreach token [split $line " "] {
+                set token [string trim $token {.,;:()'"`}]
+                set net NULL
+                set slash [string last / $token]
+                if {$slash > 0} {
+                    set inst [$block findInst [string range $token 0 [expr {$slash - 1}]]]
+                    if {$inst ne "NULL"} {
+                        set iterm [$inst findITerm [string range $token [expr {$slash + 1}] end]]
+                        if {$iterm ne "NULL"} {
+                            set net [$iterm getNet]
+                        }
+                    }
+                }
+                if {$net eq "NULL" && $token ne ""} {
+                    set net [$block findNet $token]
+                }
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                incr named
+                dict set freed [$net getName] $net
+            }
+            if {!$named} {
+                error "ECO reroute: no pin or net of the database in: $line"
+            }
+        }
+    }
+    dict for {name net} $freed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "ECO reroute: wires of $name removed after DRT-1231"
+    }
+}
 if {$guided == 0} {
     global_route -congestion_report_file $build/reports/${eco_name}_congestion.rpt -verbose
 } elseif {$guided < $nets} {
