@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 """Before-and-after table of one level's hot-spot work, as reStructuredText.
 
-usage: hotspot_table.py LEVEL BEFORE_LABEL BEFORE_BUILD AFTER_LABEL AFTER_BUILD
+usage: hotspot_table.py LEVEL LABEL SOURCE [LABEL SOURCE ...]
 
-LEVEL is tile or top. Each BUILD is a build folder of a whole `make signoff`
-after `make ir-hotspots-LEVEL CHECKS_BUILD=BUILD/checks` has run in it:
+LEVEL is tile or top; each LABEL SOURCE pair gives a column. A SOURCE is a
+build folder, or RECORD.rst:COLUMN, the column of that name in the first
+table of a record that this script wrote earlier, read back cell by cell
+(the build folders of earlier releases are not kept). A build folder is one
+of a whole `make signoff` after `make ir-hotspots-LEVEL
+CHECKS_BUILD=BUILD/checks` has run in it:
 
 * BUILD/signoff/trg_LEVEL/report.json, sign-off's figures (slack by mode and
   corner, DRC, router violations);
@@ -124,38 +128,88 @@ def side(level, build):
     return values
 
 
-def rows(before, after):
-    table = []
+def cells(values):
+    """The table's cells of one build, by figure."""
+    column = {}
     for rail in ("VDD", "VSS"):
+        spots = values[rail]
         for key, name in (("worst_drop", "worst drop"), ("p99_drop", "99th percentile")):
-            table.append((f"{rail} {name}",
-                          *(f"{s[rail][key + '_mv']:.2f} mV ({s[rail][key + '_pct']:.3f}%)" for s in (before, after))))
-        table.append((f"{rail} hot area",
-                      *(f"{s[rail]['hot_area_um2']:.1f} um2, {len(s[rail]['regions'])} regions" for s in (before, after))))
+            column[f"{rail} {name}"] = f"{spots[key + '_mv']:.2f} mV ({spots[key + '_pct']:.3f}%)"
+        column[f"{rail} hot area"] = f"{spots['hot_area_um2']:.1f} um2, {len(spots['regions'])} regions"
     for mode in ("func", "shift"):
         for corner in ("SS", "FF"):
             for kind in ("setup", "hold"):
                 key = f"{kind}_slack_{mode}_{corner}_ns"
                 extra = ", TNS 0" if kind == "setup" else ""
-                table.append((f"{kind} {mode} {corner}", *(f"{s[key]:+.1f} ps{extra}" for s in (before, after))))
-    table.append(("DRC, router violations", *(f"{s['drc_violations']}, {s['router_violations']}" for s in (before, after))))
-    table.append(("overflow at global route", *(str(s["overflow"]) for s in (before, after))))
-    for label in before["walls"]:
-        table.append((f"{label} wall", *(s["walls"][label] for s in (before, after))))
-    table.append(("sign-off verdict", before["verdict"], after["verdict"]))
-    return table
+                column[f"{kind} {mode} {corner}"] = f"{values[key]:+.1f} ps{extra}"
+    column["DRC, router violations"] = f"{values['drc_violations']}, {values['router_violations']}"
+    column["overflow at global route"] = str(values["overflow"])
+    for label, shown in values["walls"].items():
+        column[f"{label} wall"] = shown
+    column["sign-off verdict"] = values["verdict"]
+    return column
+
+
+def record_column(source):
+    """One column of the first list-table of a record, by figure."""
+    path, _, wanted = source.rpartition(":")
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    table = []
+    started = False
+    for line in lines:
+        if line.strip() == ".. list-table::":
+            if started:
+                break
+            started = True
+            continue
+        if not started:
+            continue
+        if line.startswith("   * - "):
+            table.append([line[7:]])
+        elif line.startswith("     - ") and table:
+            table[-1].append(line[7:])
+        elif line.startswith("       ") and table:
+            table[-1][-1] += " " + line.strip()
+        elif line.strip() and not line.startswith("   :"):
+            break
+    if not table:
+        fail(f"{path} has no list-table")
+    header = table[0]
+    if wanted not in header[1:]:
+        fail(f"{path}: the first table has no column {wanted!r} (it has {header[1:]})")
+    index = header.index(wanted)
+    column = {}
+    for row in table[1:]:
+        if len(row) != len(header):
+            fail(f"{path}: row {row[0]!r} has {len(row)} cells, the header {len(header)}")
+        column[row[0]] = row[index]
+    return column
 
 
 def main():
-    if len(sys.argv) != 6 or sys.argv[1] not in ROUTE_STAGES:
-        fail("usage: hotspot_table.py tile|top BEFORE_LABEL BEFORE_BUILD AFTER_LABEL AFTER_BUILD")
-    level, before_label, before_build, after_label, after_build = sys.argv[1:]
-    before = side(level, before_build)
-    after = side(level, after_build)
+    arguments = sys.argv[1:]
+    if len(arguments) < 5 or len(arguments) % 2 == 0 or arguments[0] not in ROUTE_STAGES:
+        fail("usage: hotspot_table.py tile|top LABEL SOURCE LABEL SOURCE [LABEL SOURCE ...]")
+    level = arguments[0]
+    labels = arguments[1::2]
+    columns = []
+    for source in arguments[2::2]:
+        if ".rst:" in source:
+            columns.append(record_column(source))
+        else:
+            columns.append(cells(side(level, source)))
+    figures = list(columns[-1])
+    for label, column in zip(labels, columns):
+        missing = [figure for figure in figures if figure not in column]
+        if missing:
+            fail(f"column {label!r} has no {', '.join(missing)}")
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    for row in [("Figure", before_label, after_label)] + rows(before, after):
+    for row in [["Figure", *labels]] + [[figure, *(column[figure] for column in columns)] for figure in figures]:
         print(f"   * - {row[0]}")
         for cell in row[1:]:
             print(f"     - {cell}")
