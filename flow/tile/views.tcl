@@ -49,6 +49,42 @@ write_timing_model -library_name trg_tile_$corner -cell_name trg_tile $views/trg
 # ABSTRACT, NETLIST AND CONSTRAINTS
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/trg_tile.lef
+    # Each obstruction covers the whole die. The bloated ones cover the
+    # box of the layer's shapes, which the detailed route widens: in
+    # release 1.3 the globally routed tile's ran from y 0.517 to 60.597 um
+    # and the routed tile's from 0.187 to 60.764 um, so the top, laid out
+    # on the early views, left 36 spacing faults and shorts against the
+    # final abstract at the tiles' south and north edges. With the die's
+    # outline the early and final abstracts are the same.
+    set die [[ord::get_db_block] getDieArea]
+    set outline [format "RECT  %s %s %s %s ;" \
+        [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+        [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+    set stream [open $views/trg_tile.lef]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set in_obs 0
+    set rects 0
+    set out {}
+    foreach line $lines {
+        if {[string trim $line] eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && [string trim $line] eq "END"} {
+            set in_obs 0
+        } elseif {$in_obs && [string match "RECT *" [string trim $line]]} {
+            regexp {^\s*} $line indent
+            set line "$indent$outline"
+            incr rects
+        }
+        lappend out $line
+    }
+    if {$rects == 0} {
+        error "write_abstract_lef wrote no obstruction in $views/trg_tile.lef"
+    }
+    set stream [open $views/trg_tile.lef w]
+    puts -nonewline $stream [join $out "\n"]
+    close $stream
+    puts "Abstract: $rects obstructions set to the die, $outline"
     write_verilog -remove_cells {TAPCELL* FILLER*} $views/trg_tile.v
     write_sdc $views/trg_tile.sdc
 }
