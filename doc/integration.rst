@@ -232,6 +232,12 @@ on the tile's M6 pins through M6 to M7 vias and reach the M8 mesh. Over
 each SRAM a grid of M5, M6 and M7 straps crosses the SRAM's M4 supply
 stripes and reaches the M8 mesh.
 
+Inside the tile, M1 and M2 rails run on every row, M5 straps (0.12 um) run
+vertically at 2.7 um per net and M6 straps (0.288 um) horizontally at 5.4 um
+per net, with M2 to M5 and M5 to M6 vias at every crossing. The M5 pitch was
+halved from 5.4 um in release 1.3 against the clock buffer hot spots of
+release 1.2 (runs ``tile-10`` and ``tile-11``).
+
 Both levels add a strap at a row end that the regular pattern leaves
 without one of a net within a quarter pitch (``flow/common/pdn_edges.tcl``):
 the grid is drawn, the row ends are found by query of the rows and the
@@ -264,7 +270,10 @@ Views
        cells because the kit ships them as abstracts only
    * - LEF
      - tile, top
-     - abstract with pins and every occupied layer obstructed
+     - abstract with pins and every occupied layer obstructed; the tile's
+       obstructions cover its whole die from commit 25d5f00 on (release
+       1.3's cover the box of each layer's shapes, which the routed tile
+       widened, ``runs/top-18.rst``)
    * - Liberty
      - tile, top
      - one file per corner, SS, TT and FF
@@ -681,7 +690,7 @@ the worst tile drop plus the worst top drop at virus power, times 1.25, must
 therefore stay within 3%. The limits share out the 2.4% left at virus power
 as 0.5% for the tile and 1.9% for the top.
 
-.. list-table:: Drop at virus power and the sum for each rail (release 1.2, ``runs/top-17.rst``)
+.. list-table:: Drop at virus power and the sum for each rail (release 1.3, ``runs/top-18.rst``)
    :header-rows: 1
 
    * - Rail
@@ -690,16 +699,19 @@ as 0.5% for the tile and 1.9% for the top.
      - Sum times 1.25
      - Limit
    * - VDD
-     - 0.318% (2.23 mV)
-     - 0.613% (4.29 mV)
-     - 1.16%
+     - 0.219% (1.53 mV)
+     - 0.611% (4.28 mV)
+     - 1.04%
      - 3%
    * - VSS
-     - 0.353% (2.47 mV)
-     - 0.671% (4.70 mV)
-     - 1.28%
+     - 0.180% (1.26 mV)
+     - 0.669% (4.68 mV)
+     - 1.06%
      - 3%
 
-The top's worst points on both rails are the tiles' feed nodes, where
-sign-off draws each tile's whole current at one node; the tile's are
-clock tree buffers among the comparators (``runs/tile-10.rst``).
+Release 1.3's top failed sign-off on routing and slew, neither of which
+touches the grid; on release 1.2, the last signed-off top, the sums times
+1.25 were 1.16% (VDD) and 1.28% (VSS). The top's worst points on both
+rails are the tiles' feed nodes, where sign-off draws each tile's whole
+current at one node; the tile's are clock tree buffers, 0.75 to 1.04 um
+from a rail via (``runs/tile-11.rst``).

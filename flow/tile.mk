@@ -127,7 +127,9 @@ $(addprefix $(TILE_VIEWS)/trg_tile,_slow.lib _typical.lib _fast.lib .v .sdc): $(
 
 # Early views of the globally routed tile, with estimated wires, on which
 # the top's layout stages run while the tile is routed in detail (top.mk,
-# TOP_LAYOUT_VIEWS). Their abstract is the final one byte for byte (top-10);
+# TOP_LAYOUT_VIEWS). Their abstract is the final one byte for byte, since
+# every obstruction covers the die (views.tcl; in release 1.3 the bloated
+# ones differed and the top failed on it, top-18);
 # their clock insertion differs by a few picoseconds. The top's ECO, abstract,
 # views and sign-off read the final views.
 TILE_EARLY_VIEWS := $(TILE_BUILD)/early/views

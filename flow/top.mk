@@ -18,7 +18,7 @@ TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_init -threads $(TOP_THREADS)
 # The layout stages, synthesis to detailed route, run on the tile's early
 # views (tile.mk, tile-early-views: the globally routed tile), so that they
 # go on while the tile is routed in detail. Their abstract is the final one
-# byte for byte; their clock insertion was 6 ps later at SS and 4 ps at FF
+# byte for byte (tile views.tcl: obstructions over the whole die); their clock insertion was 6 ps later at SS and 4 ps at FF
 # than the final views' in top-10. The ECO, abstract, final, views and
 # sign-off read the final views (TILE_VIEWS), so the ECO's clock delay and
 # hold cells are judged on the routed tile. TOP_LAYOUT_VIEWS=build/tile/views

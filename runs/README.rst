@@ -314,6 +314,24 @@ utilization over the core.
      - 0
      - 0 router violations, DRC and LVS clean
      - 53,194 cells, 76.3%
+   * - ``tile-11``
+     - tile, M5 at 2.7 um per net, in release 1.3
+     - routed, signed off
+     - +20.3 at global route; +6.3 (sign-off)
+     - 0
+     - +9.7 at global route; +6.4 (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 28,440 cells, 51.3%
+   * - ``top-18``
+     - top on the tile of ``tile-11``, ECO retries on DRT-1231, in release 1.3
+     - routed, four ECO rounds, sign-off failed (routing, electrical)
+     - -54.8 at global route; +14.9 (sign-off)
+     - -737 at global route; 0
+     - +4.3 at global route; +14.6 (sign-off)
+     - 0
+     - 36 routing faults against the tiles' final abstract; DRC and LVS clean
+     - 53,472 cells, 76.3%
 
 Records
 -------
@@ -360,3 +378,6 @@ Records
 * ``tile-10.rst``: the tile's hot-spot grid, before and after, in release 1.2
 * ``top-17.rst``: the top's hot-spot grid, before and after, and the margin, in release 1.2
 * ``release-1.2.rst``: both levels built with the hot-spot grid in three makes of one folder, signed off, timed by stage
+* ``tile-11.rst``: the tile with M5 at 2.7 um per net, before and after, in release 1.3
+* ``top-18.rst``: the top on that tile, the ECO's DRT-1231 retries, its failed sign-off and the margin, in release 1.3
+* ``release-1.3.rst``: one ``make signoff`` from an empty build folder at the release commit, tile signed off, top not, timed by stage

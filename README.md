@@ -12,7 +12,7 @@ in-band on the streams.
 
 ![Routed top](runs/top_route.png)
 
-The signed-off top of release 1.2 (225.1 x 550.8 um, M3 to M7 shown): eight
+The routed top of release 1.3, not signed off (225.1 x 550.8 um, M3 to M7 shown): eight
 tiles in one column on the west, SRAM columns A and B on the east with the
 shared logic in the channels. The placed top with a legend of units is in
 `runs/top_place.png` (run `top-12`), the routed tile in `runs/tile_route.png`.
@@ -22,44 +22,50 @@ and `make ir-maps-top` (`scripts/ir_map.py`).
 
 ## Status
 
-Release 1.2 is commit 05f0170. Its build added the hot-spot work to the grid and
-tree stages of both levels: a strap at each row end that the grid leaves without
-one of a net, the top's own M7 over the tiles at 2.7 um per net, clock buffers
-and gates spread by 4 sites, and a 20 ps setup margin at the tile's global
-route. Both levels were built in one folder from an empty build by three runs of
-`make -k -j3 signoff SIGNOFF_JOBS=8`. The second and third runs each followed a
-fix to the top's ECO: a hold endpoint with no net, and an incremental route that
-failed and is now routed whole. The build is not a single clean-checkout
-`make signoff` of 05f0170, and `runs/release-1.2.rst` says what that leaves.
+Release 1.3 is commit 6b85dde, built by one `make -k -j3 signoff
+SIGNOFF_JOBS=8` from an empty build folder (`runs/release-1.3.rst`). It
+halves the tile's M5 strap pitch against the clock buffer hot spots and
+retries an ECO round that stops on DRT-1231 with the named nets freed.
 
     SIGNOFF PASS trg_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS trg_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+    SIGNOFF FAIL trg_top (not signed off): 27 passed; failed: routing, electrical; not applicable: lock, frozen, antenna, rebuilt, record
 
-(`lock` is not applicable in a bare clone; `signoff lock` passes in the
-repository and in CI.)
+The tile is **signed off**: setup +6.3 ps at SS, hold +6.4 ps at FF, port
+skew 13.9 ps, IR 0.219% (`runs/tile-11.rst`).
 
-The tile is **signed off**: setup +26.6 ps at SS, hold +5.1 ps at FF, port skew
-15.1 ps, IR 0.353% (`runs/tile-10.rst`).
+The top of release 1.3 is **not signed off**. Its timing, DRC, LVS and IR
+pass (setup +14.9 ps, hold +14.6 ps, port skew 40.9 ps, clock slew 55.8
+ps, IR 0.669%), and two checks fail (`runs/top-18.rst`, `signoff/pending`):
 
-The top is **signed off**: setup +17.8 ps at SS, hold +15.1 ps at FF, port skew
-40.3 ps against 44.45, clock slew 54.2 ps at TT against 60, IR 0.671% against
-1.9% (`runs/top-17.rst`). DRC, LVS, routing, equivalence, benches, coverage and
-mutants all pass.
+* routing: 36 faults against the tiles at their south and north edges. The
+  top was laid out on the early tile abstract and judged on the final one,
+  whose obstructions the routed tile widened by 0.17 to 0.33 um. Commit
+  25d5f00, after the release, makes both abstracts the die's outline; the
+  top has not been laid out on it.
+* electrical: one net over the 320 ps data slew limit at SS (342.3 ps),
+  behind a hold cell that the ECO's slew step leaves.
 
-The hot spots, against release 1.1 (virus power, sign-off's maps):
+The last signed-off top is release 1.2's (commit 05f0170,
+`runs/release-1.2.rst`, `runs/top-17.rst`): setup +17.8 ps, hold +15.1 ps,
+port skew 40.3 ps, IR 0.671%. It was not built by one clean make.
 
-* The top's worst VSS drop fell from 6.40 to 4.70 mV and VDD's from 4.86 to
-  4.29 mV. The worst points are still the tiles' feed nodes, and the row-end
-  clock buffers beside the SRAMs are lower but still lead four VDD regions.
-* The tile's east strip is cleared, and VDD's worst drop fell from 2.58 to 2.23 mV.
-  The clock buffer regions are not cleared: VSS's worst rose from 2.34 to
-  2.47 mV, though its hot area halved. On this tile's placement, M5 at
-  2.7 um per net gives 1.12 and 1.19 mV (estimated, not built).
-* (tile + top) x 1.25 is 1.16% VDD and 1.28% VSS against 3% (was 1.33% and
-  1.56%).
-* Timing: setup and FF hold rose at both levels. Hold at SS fell by 2.4 ps
-  at the tile and 0.8 ps at the top, so "no loss of timing" is not met at that
-  corner. The top's port skew rose from 37.5 to 40.3 ps.
+The hot spots, against release 1.1 (before the hot-spot work) and 1.2:
+
+* Tile: the worst drop fell from 2.58 (1.1) and 2.23 (1.2) to 1.53 mV on
+  VDD and from 2.34 and 2.47 to 1.26 mV on VSS; the 99th percentiles
+  halved. Clock buffers still lead every region, 0.75 to 1.04 um from a
+  via instead of 1.7 to 2.5 um, and every region now lies below the
+  lowest region of release 1.2.
+* Top: as in release 1.2 (its grid is unchanged). The worst VSS drop is
+  4.68 mV against 6.40 in release 1.1; the tiles' feed nodes are still the
+  worst points and row-end clock buffers lead VDD regions beside the SRAMs.
+* (tile + top) x 1.25 is 1.04% VDD and 1.06% VSS against 3% (release 1.1:
+  1.33% and 1.56%; release 1.2: 1.16% and 1.28%).
+* "No loss of timing" is not met: the tile's setup at SS fell from +26.6
+  (1.2) and +8.8 (1.1) to +6.3 ps, on a clock gate enable net of about
+  65 um that detailed routing slowed by 14 ps after its repair. The tile's
+  hold rose at both corners. The top's SS hold rose; its setup at SS fell
+  by 2.9 ps and its FF hold by 0.5 ps against release 1.2.
 
 What closed the top's timing (`build-3`, `release-1.1`):
 
@@ -76,38 +82,43 @@ What closed the top's timing (`build-3`, `release-1.1`):
   strengthens drivers of nets over the data slew limit.
 
 `make signoff` lays the top out on the tile's early views while the tile is
-routed in detail. In release 1.1 the tile was signed off 1 h 14 min after
-the start, the top's detailed route ended at 2 h 01 min, its fourth ECO
-round at 3 h 55 min and its sign-off at 4 h 30 min.
+routed in detail. In release 1.3 the tile was signed off 1 h 11 min after
+the start, the top's detailed route ended at 1 h 38 min, its fourth ECO
+round at 3 h 16 min, its sign-off at 3 h 56 min and the own checks at
+4 h 37 min.
 
 The earlier history: release 1.0 (commit 8ada880, `runs/release-1.0.rst`)
 signed off the tile and not the top (setup -61.8 ps, hold -19.2 ps, port
 skew, clock and data slew); `top-15` and `top-16` added margins and the
 first ECO round (-32.9 and -29.5 ps); `build-2` (`runs/build-2.rst`) did
 not finish within 6 hours on this machine; `build-3` (`runs/build-3.rst`)
-signed the top off first, on a database whose rounds were started by hand.
+signed the top off first, on a database whose rounds were started by hand;
+release 1.1 signed both levels off from one clean make; release 1.2 added
+the row-end straps, the top's M7 over the tiles and clock cell spreading
+(`runs/tile-10.rst`, `runs/top-17.rst`).
 
-The table gives release 1.2's figures (`runs/release-1.2.rst`, commit
-05f0170) where no other run is named.
+The table gives release 1.3's figures (`runs/release-1.3.rst`, commit
+6b85dde) where no other run is named; the top's are from a database that
+sign-off failed on routing and slew.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile: setup +26.6 ps, hold +5.1 ps; top: setup +17.8 ps, hold +15.1 ps at FF | release 1.2 |
-| Readout clock 1.6 ns, asynchronous; scan shift 100 MHz | constrained in both modes; met at both levels | release 1.2 |
-| Port skew at port registers at most 44.45 ps (top) | 40.3 ps | release 1.2 |
-| Tile I/O budgets 400 ps in, 355 ps out | met in the tile's sign-off; port skew 15.1 ps | release 1.2 |
-| Tile latency at most 7 cycles | 6 | release 1.2 |
-| Throughput 8 words per cycle (576 Gb/s) | 8.000 | release 1.2, top bench |
-| Comparators 12 to 16, tile about 26,000 cells | 14; 26,080 cells at synthesis, 28,392 routed | release 1.2 |
-| Top about 37,000 cells at first synthesis | 37,239 at synthesis, 53,194 routed (hold and ECO cells included) | release 1.2 |
-| Tile outline 2.5:1, 52% utilization, M1 to M6, die at most 9,310 um2 | 152.5 x 61.0 um (9,305 um2), 51.3% routed, no wire above M6 | release 1.2 |
-| Top: tiles west, channels at most 10 um, M1 to M7, M8 and M9 power, die at most 124,000 um2 | 225.1 x 550.8 um (123,970 um2), 76.3% utilization, signal wires on M2 to M7 | release 1.2 |
-| SLVT at most 28% of cells | tile 5.8%, top with its tiles 6.4% | release 1.2 |
-| Static IR at most 3% at 1.25 x virus power: tile 0.5%, top 1.9% at virus power | tile 0.353% (VSS); top 0.671% (VSS); (tile + top) x 1.25 is 1.16% VDD and 1.28% VSS | release 1.2, `tile-10`, `top-17` |
-| Virus power above the workload's | tile, final netlist at TT: virus 14.878 mW, workload 9.416 mW; top with its tiles, final netlist at TT: virus 180.8 mW, workload 105.2 mW (SRAMs from their typical view, an estimate) | release 1.1 |
-| DRC and LVS | both levels clean at sign-off (the top's whole GDS with the tiles' GDS merged) | release 1.2 |
-| Scan, four-state reset, BIST | final netlists: every chain shifts through (tile 1,429 to 1,430 flops; top 13,894 to 13,903 and one readout chain of 161), no control output unknown after reset; the march passes on all eight SRAMs of the routed netlist and fails naming SRAM 3, address 0x5a, bit 37 with a planted stuck-at cell (zero delay) | release 1.1 |
-| Benches: coverage 90%, mutants | tile 100% lines and branches; top 98.6% lines and 96.3% branches, mutants pass with two argued survivors | release 1.1 |
+| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile: setup +6.3 ps, hold +6.4 ps; top: setup +14.9 ps, hold +14.6 ps at FF (top not signed off: routing and slew) | release 1.3 |
+| Readout clock 1.6 ns, asynchronous; scan shift 100 MHz | constrained in both modes; met at both levels | release 1.3 |
+| Port skew at port registers at most 44.45 ps (top) | 40.9 ps | release 1.3 |
+| Tile I/O budgets 400 ps in, 355 ps out | met in the tile's sign-off; port skew 13.9 ps | release 1.3 |
+| Tile latency at most 7 cycles | 6 | release 1.3 |
+| Throughput 8 words per cycle (576 Gb/s) | 8.000 | release 1.3, top bench |
+| Comparators 12 to 16, tile about 26,000 cells | 14; 26,080 cells at synthesis, 28,440 routed | release 1.3 |
+| Top about 37,000 cells at first synthesis | 37,239 at synthesis, 53,472 routed (hold and ECO cells included) | release 1.3 |
+| Tile outline 2.5:1, 52% utilization, M1 to M6, die at most 9,310 um2 | 152.5 x 61.0 um (9,305 um2), 51.3% routed, no wire above M6 | release 1.3 |
+| Top: tiles west, channels at most 10 um, M1 to M7, M8 and M9 power, die at most 124,000 um2 | 225.1 x 550.8 um (123,970 um2), 76.3% utilization, signal wires on M2 to M7 | release 1.3 |
+| SLVT at most 28% of cells | tile 5.8%, top with its tiles 6.6% | release 1.3 |
+| Static IR at most 3% at 1.25 x virus power: tile 0.5%, top 1.9% at virus power | tile 0.219% (VDD); top 0.669% (VSS); (tile + top) x 1.25 is 1.04% VDD and 1.06% VSS | release 1.3, `tile-11`, `top-18` |
+| Virus power above the workload's | tile, final netlist at TT: virus 14.839 mW, workload 9.386 mW; top with its tiles, final netlist at TT: virus 180.3 mW, workload 105.0 mW (SRAMs from their typical view, an estimate) | release 1.3 |
+| DRC and LVS | both levels clean at sign-off (the top's whole GDS with the tiles' GDS merged); the top's routing check finds 36 faults against the final tile abstract | release 1.3 |
+| Scan, four-state reset, BIST | final netlists: every chain shifts through (tile 1,429 to 1,430 flops; top 13,894 to 13,903 and one readout chain of 161), no control output unknown after reset; the march passes on all eight SRAMs of the routed netlist and fails naming SRAM 3, address 0x5a, bit 37 with a planted stuck-at cell (zero delay) | release 1.3 |
+| Benches: coverage 90%, mutants | tile 100% lines and branches; top 98.6% lines and 96.3% branches, mutants pass with two argued survivors | release 1.3 |
 
 ![Top IR drop on VSS](runs/top_ir_vss.png)
 
@@ -133,42 +144,45 @@ Closed:
   `make ir-hotspots-top`). Row-end straps, M7 over the tiles and clock cell
   spreading were built and signed off at both levels in release 1.2, with
   before-and-after tables (`runs/tile-10.rst`, `runs/top-17.rst`,
-  `scripts/hotspot_table.py`).
+  `scripts/hotspot_table.py`). The tile's M5 at 2.7 um per net was built and
+  signed off in release 1.3 (`runs/tile-11.rst`): worst drop 1.53 mV VDD
+  and 1.26 mV VSS, from 2.23 and 2.47.
+* An ECO round whose incremental route stops on DRT-1231 is tried again with
+  the named nets freed; in release 1.3 the second round routed so in 16
+  minutes, and the four ECO routes took 1 h 21 min against 2 h 31 min.
 * CI in three lanes, 10 to 11 minutes in a fresh clone with an empty HOME.
 
-Open (each in `signoff/pending` where sign-off or an own check reports it;
-`signoff/pending` is empty):
+Open (each in `signoff/pending` where sign-off or an own check reports it):
 
-* Hot spots not cleared in full. At the tile, the clock buffer regions
-  remain, and the worst VSS drop rose by 0.13 mV. At the top, the tiles'
-  feed nodes are still the worst points, and row-end clock buffers lead four
-  VDD regions. The next step at the tile, M5 at 2.7 um per net, is
-  estimated but not built (`runs/tile-10.rst`).
-* Flat timing across the hierarchy misses hold by 1 ps at FF on release 1.2,
-  on stream inputs timed from the mean arrival of the port registers
-  (`signoff/pending`). Each level's own sign-off meets hold.
-* "No loss of timing" is not met at SS hold: the tile lost 2.4 ps and the
-  top 0.8 ps against release 1.1. Every other slack rose.
-* Release 1.2 was built in three makes in one folder, with two ECO fixes
-  between them; the first round's edit stamp was carried over by hand. No
-  single clean-checkout `make signoff` of 05f0170 was run
-  (`runs/release-1.2.rst`).
-* In the ECO's rounds 2 to 4 the incremental route stopped on DRT-1231 (no
-  access point on a scan enable pin among the kept wires), and each round
-  was routed whole, about 30 minutes a round. The cause was not found.
-* Hold repair at the top's global route puts in 9,342 scan-shift hold cells
-  (2,504 functional) for a 25 ps margin in release 1.2; the margin is not
-  split by mode.
+* The top of release 1.3 is not signed off: 36 routing faults against the
+  tiles' final abstract, and one net of a hold cell at 342.3 ps against the
+  320 ps slew limit (`runs/top-18.rst`). Commit 25d5f00 makes the tile's
+  early and final abstracts the same; the top has not been built on it.
+  The ECO's slew step has no remedy for a hold cell on a long net.
+* "No loss of timing" is not met: the tile's setup at SS fell to +6.3 ps
+  (release 1.1 +8.8, release 1.2 +26.6) on a 65 um clock gate enable net
+  that detailed routing slowed after its repair; the top's setup at SS fell
+  by 2.9 ps and its FF hold by 0.5 ps against release 1.2.
+* Hot spots not cleared in full: clock tree buffers still lead every tile
+  region, though each region now lies below release 1.2's lowest; at the
+  top the tiles' feed nodes are still the worst points and row-end clock
+  buffers lead VDD regions beside the SRAMs.
+* Flat timing across the hierarchy misses hold by 7 ps at FF on release 1.3
+  (1 ps on release 1.2), on stream inputs timed from the mean arrival of
+  the port registers (`signoff/pending`). Each level's own sign-off meets
+  hold. The cause of the difference was not found.
+* Hold repair at the top's global route puts in thousands of scan-shift
+  hold cells for a 25 ps margin; the margin is not split by mode.
 * Clock review: CK-2 fails as a balance after routing (worst tile-to-group
-  pair 54.2 ps at FF on release 1.1, hold and port skew met; not measured on release 1.2); CK-14 has
-  figures (0.46 mA rms on the spine) and no kit limit; the SRAM clock pins
-  are outside sign-off's 60 ps clock slew check and six of eight exceed
-  60 ps at TT (CK-28); CK-19, CK-20, CK-23, CK-24 and CK-27 are at risk in
-  the tree stage's and ECO's moves (`doc/design_review.rst`).
-* An ECO round whose edits leave every wire in place now skips its route.
-  Release 1.2's fourth round had two nets to route, so the skip has not run.
-* The tile ECO stage (`flow/tile/eco.tcl`) is not needed by the tile; its
-  routing of touched nets alone failed twice (`runs/tile-5.rst`,
+  pair 54.2 ps at FF on release 1.1, hold and port skew met; not measured
+  since); CK-14 has figures (0.46 mA rms on the spine) and no kit limit; the
+  SRAM clock pins are outside sign-off's 60 ps clock slew check and six of
+  eight exceed 60 ps at TT (CK-28); CK-19, CK-20, CK-23, CK-24 and CK-27
+  are at risk in the tree stage's and ECO's moves (`doc/design_review.rst`).
+* An ECO round whose edits leave every wire in place skips its route; no
+  round of release 1.2 or 1.3 was such a round, so the skip has not run.
+* The tile ECO stage (`flow/tile/eco.tcl`) is not part of the tile's flow;
+  its routing of touched nets alone failed twice (`runs/tile-5.rst`,
   `runs/tile-6.rst`).
 
 ## Tools
