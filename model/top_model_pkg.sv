@@ -402,6 +402,7 @@ package top_model_pkg;
       bit data_word;
       logic [127:0] entry;
       bit mark;
+      bit armed_before;
 
       select = int'(cap_cfg[s][9:8]);
       trigger = out.trig[select] && !bist_running;
@@ -410,6 +411,8 @@ package top_model_pkg;
         ambiguities.push_back($sformatf("arm pulse on ring %0d while the march may have ended", s));
       data_word = !out.word.cfg && out.word.valid != 8'h00;
 
+      // Only a ring armed before this word takes its trigger
+      armed_before = ring_state[s] == RING_ARMED;
       if (arm_pulse && cap_cfg[s][10]) begin
         if (ring_state[s] == RING_IDLE)
           arm_ring(s);
@@ -425,7 +428,7 @@ package top_model_pkg;
       if (out.word.valid == 8'h00 && !trigger)
         return;
 
-      mark = (ring_state[s] == RING_ARMED) && trigger;
+      mark = armed_before && trigger;
       entry = {egress_timestamp(), 2'b00, mark, out.word.cfg, out.word.fcs_err, out.word.abort, out.word.eof,
                out.word.sof, out.word.valid, out.word.data};
       ring_entry[s][ring_written[s] % RING_DEPTH] = entry;

@@ -120,6 +120,7 @@ module trg_top_tb;
   int responses_seen[NUM_STREAMS];
   longint last_record_cycle[NUM_STREAMS];
   int header_tids[$];
+  logic [127:0] header_data[$];
   int response_tids[$];
   int reads_during_own_drain;
   longint next_action[NUM_STREAMS];
@@ -391,8 +392,10 @@ module trg_top_tb;
                          beat_text(previous_beat)));
       end
       if (ro_tvalid && ro_tready && !must_be_low) begin
-        if (beat.user == KIND_HEADER && !model.packet_open)
+        if (beat.user == KIND_HEADER && !model.packet_open) begin
           header_tids.push_back(int'(beat.tid));
+          header_data.push_back(beat.data);
+        end
         if (beat.user == KIND_RESPONSE && !model.packet_open) begin
           response_tids.push_back(int'(beat.tid));
           responses_seen[beat.tid]++;
@@ -1240,6 +1243,77 @@ module trg_top_tb;
       end
     wait_quiet(3000);
     expect_reached(model.packets_matched == 5 * NUM_STREAMS, "rings armed by their sequencers");
+
+    test_arm_trigger();
+  endtask
+
+  // ARMING WORD
+  // A trigger on the word that arms a ring through ARM_SEQ is ignored: the
+  // arming word is written unmarked and the ring stays armed until the stop.
+  // Each stream arms and triggers on its sequencer 0 on the same word, the
+  // second of a two-word frame; ten data words, a CAP_STATUS read and a stop
+  // follow, so each header is 13 entries with no trigger present.
+  task automatic test_arm_trigger();
+    localparam logic [63:0] VALUE = 64'h5EED_A11C_0FF1_CE00;
+    stream_word_t word;
+    int first;
+    int seen;
+
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      set_comparator(s, 0, VALUE, '1, 0, 1, 1);
+      set_level(s, 0, 0, 24'h000001, 0, 0, 1, 1, 0);
+      tile_write(s, seq_address(0, 0), 32'd1);
+      top_write(s, REG_CAP_CFG, cap_cfg_value(3, 0, 1));
+    end
+    wait_sent();
+    cycles(8);
+
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      for (int i = 0; i < 7; i++) begin
+        word = random_data_word(i % 2 == 0, i % 2 == 1 || i == 6, 8);
+        if (word.data == VALUE)
+          word.data = ~VALUE;
+        pending[s].push_back(word);
+      end
+      word = random_data_word(1, 0, 8);
+      if (word.data == VALUE)
+        word.data = ~VALUE;
+      pending[s].push_back(word);
+      word = random_data_word(0, 1, 8);
+      word.data = VALUE;
+      pending[s].push_back(word);
+    end
+    wait_sent();
+    cycles(4);
+    for (int i = 0; i < 10; i++) begin
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        word = random_data_word(i % 2 == 0, i % 2 == 1, 1 + $urandom_range(7));
+        if (word.data == VALUE)
+          word.data = ~VALUE;
+        pending[s].push_back(word);
+      end
+      wait_sent();
+      cycles(1 + i % 3);
+    end
+    cycles(20);
+
+    first = header_tids.size();
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      top_read(s, REG_CAP_STATUS);
+      top_write(s, REG_CAP_CMD, CMD_STOP);
+    end
+    wait_sent();
+    wait_quiet(3000);
+
+    seen = 0;
+    for (int i = first; i < header_tids.size(); i++) begin
+      seen++;
+      if (header_data[i] != 128'h0000d)
+        fail($sformatf("ring %0d armed and triggered on one word: header %05h, expected 0000d (13 entries, no trigger)",
+                       header_tids[i], header_data[i][19:0]));
+    end
+    if (seen != NUM_STREAMS)
+      fail($sformatf("expected %0d ring packets after the stops, saw %0d", NUM_STREAMS, seen));
   endtask
 
   // RANDOM

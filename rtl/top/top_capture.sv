@@ -163,7 +163,10 @@ module top_capture
   assign pulse_arm = (state == RING_IDLE) & arm_hit;
   assign capturing = pulse_arm | (state == RING_ARMED) | (state == RING_TRIGGERED);
   assign ring_write = capturing & (has_valid | trig_hit);
-  assign mark = ring_write & trig_hit & (pulse_arm | (state == RING_ARMED));
+  // Only a ring armed before the word takes its trigger: a trigger on the word
+  // that arms the ring through ARM_SEQ is ignored, and that word is written
+  // unmarked.
+  assign mark = ring_write & trig_hit & (state == RING_ARMED);
   assign post_write = ring_write & (state == RING_TRIGGERED);
   assign miss = has_valid & !stage_cfg & !capturing;
 

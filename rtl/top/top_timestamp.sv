@@ -8,8 +8,9 @@ module top_timestamp (
   // The count starts at minus the stream lead, so the value that the ring
   // control stage samples equals the count of the cycle in which that word
   // was on st_*. No copy register is needed on the way to the rings. The
-  // counter leaves reset one cycle after the stream registers take their
-  // first word, hence the extra one.
+  // counter and the stream registers both act first at edge 4 after a core
+  // reset: the word on st_* at edge 4 is the first taken, and its timestamp
+  // is 1, hence the extra one.
   localparam logic [47:0] START = 48'(1 - top_pkg::CAPTURE_LEAD);
 
   always_ff @(posedge clk) begin
