@@ -350,7 +350,7 @@ Clocks and resets
      - 625 MHz (1.6 ns), asynchronous to ``clk``, 100 MHz in shift
    * - ``rst_n``, ``ro_rst_n``
      - active low, asserted asynchronously, held for at least 8 cycles of
-       the domain's own clock with that clock running, released at any time
+       the domain's own clock, with both clocks running, released at any time
    * - ``test_mode``
      - low in function, high in the shift mode
 
@@ -365,7 +365,7 @@ The end of a reset is counted in edges of the domain's own clock, edge 1
 being the first rising edge at which the reset pin is sampled high:
 
 * After a core reset, the first stream word taken is the one on ``st_*`` at
-  edge 3 of ``clk``, and its timestamp is 0. Earlier words are dropped, so
+  edge 4 of ``clk``, and its timestamp is 1. Earlier words are dropped, so
   sources should hold traffic until then.
 * After a readout reset, ``ro_tvalid`` may rise from edge 3 of ``ro_clk``.
 
@@ -517,9 +517,8 @@ One March C- controller tests all eight SRAMs in parallel in about 2,560
 cycles. It is run by configuration commands on any stream, sent as words
 with all eight byte valids and ``st_cfg`` high:
 
-#. Wait until every ring is idle, no drain is running, every read has been
-   answered and the port has taken every record. A start is otherwise
-   refused.
+#. Wait until every ring is idle, no drain is running and no record waits
+   in a response FIFO or the readout FIFO. A start is otherwise refused.
 #. Write 1 to ``BIST_CMD`` (top, address 0x0010). The command word is
    ``0x180010000000010C``. An accepted write returns no record, and a refused
    one returns a response record with status 4.

@@ -34,7 +34,8 @@ Each passes a two-flop synchronizer in its own domain, and every flip-flop
 uses the synchronized reset synchronously. ``test_mode`` high bypasses both
 synchronizers, so that the scan controls drive reset directly. The tile
 receives ``rst_n`` from the top as a synchronous input, registered once more
-inside the tile. Reset is held for at least 8 cycles of its own clock.
+inside the tile. Reset is held for at least 8 cycles of its own clock, with
+both clocks running.
 
 Tile ports
 ----------
@@ -246,7 +247,7 @@ Configuration words with no valid byte are idle and get no response.
      - copied
    * - ``[58:56]``
      - status
-     - 0
+     - ignored (send 0)
      - see below
    * - ``[55:40]``
      - address
@@ -325,8 +326,7 @@ Each data word in a frame has a word index, 0 for the ``sof`` word and one more
 for each following data word (idle words in between do not count), saturating
 at 8191, so a window with ``e`` of 8191 is judged on every later word of a long
 frame. Frame byte ``8w + i`` is lane ``i`` of word ``w``. The frame length at
-the ``eof`` word is ``8w + n``, with ``n`` its number of valid bytes, saturating
-at 65535.
+the ``eof`` word is the frame's number of bytes, saturating at 65535.
 
 Events are flags of a data word in a frame:
 
@@ -361,7 +361,8 @@ The window is judged on the data word that holds its last byte, word index
 ``e = (O+7) >> 3``, and on no other word. With the any-word flag set, the word
 index is ignored and the window is judged on every data word in a frame at the
 same alignment, ``(O+7) mod 8``, so that it ends in lane ``(O+7) mod 8`` of
-that word.
+that word. A window with ``e`` above 8191 (offsets above 65528) is judged only
+with the any-word flag.
 
 The comparator hits on that word if it is enabled, every bit set in the mask
 is equal in window and value, and every window byte whose mask byte is
@@ -556,13 +557,13 @@ trigger, while the ring is armed or triggered.
      - entries written; the selected trigger marks its entry and moves to triggered
    * - triggered
      - 2
-     - entries written until ``POST_COUNT`` more entries follow the trigger entry, then stopped
+     - entries written until ``POST_COUNT`` more entries follow the trigger entry, then stopped; ``POST_COUNT`` is read when the trigger entry is written
    * - stopped
      - 3
      - holds its entries until the drain takes it
    * - draining
      - 4
-     - entries read out, oldest first; back to idle once the readout port has accepted the packet's last beat
+     - entries read out, oldest first; back to idle once the readout port has accepted the packet's last beat. A top command whose word leaves the tile more than 4 core cycles after that acceptance finds the ring idle; an earlier one may find it still draining
 
 The trigger source of stream ``s`` is ``eg_trig[TRIG_SEL]`` of tile ``s``. With
 ``ARM_SEQ`` set, an idle ring is also armed by ``eg_arm[TRIG_SEL]``; the word
@@ -581,13 +582,15 @@ effect, and counts toward ``POST_COUNT`` like any entry. Configuration words
 with a valid byte are written like data words, with the configuration tag set.
 Only the first trigger after an arm marks an entry; later triggers are
 ignored. A trigger on the word that arms the ring through ``ARM_SEQ`` is
-ignored.
+ignored. A word that carries an ignored trigger, including the arming word, is
+still written, unmarked, and counts toward ``POST_COUNT`` while the ring is
+triggered.
 
 Drain and readout records
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Stopped rings are drained one at a time, in round-robin order of stream
-numbers. A drain is one packet on ``ro_t*``, all with ``ro_tid`` equal to the
+numbers. After either reset the order starts from stream 0. A drain is one packet on ``ro_t*``, all with ``ro_tid`` equal to the
 stream: a header beat, then the entries oldest first, with ``ro_tlast`` on the
 last beat. If fewer than 256 entries were written since the arm, the entries
 are those written; otherwise the ring holds the newest 256.
@@ -600,7 +603,7 @@ are those written; otherwise the ring holds the newest 256.
    * - ``[8:0]``
      - number of entries that follow (0 to 256)
    * - ``[17:9]``
-     - position of the trigger entry among them, counted from 0
+     - position of the trigger entry among them, counted from 0, or 0 without one
    * - ``[18]``
      - a trigger entry is present
    * - ``[19]``
@@ -629,7 +632,9 @@ Cross-trigger routing
 
 Bit ``i`` of tile ``s``'s ``xt_in`` is driven from the source selected by field
 ``i`` of stream ``s``'s ``XT_SEL``: source ``4u + q`` is ``xt_out[q]`` of tile
-``u``. A disabled field drives 0. The latency is in the tile section.
+``u``. A disabled field drives 0. The latency is in the tile section. An
+``XT_SEL`` write routes the pulses of egress words from the second cycle after
+the command's own egress word.
 
 BIST
 ~~~~
@@ -637,7 +642,10 @@ BIST
 A write of 1 to ``BIST_CMD`` from any stream starts a March C- test of all
 eight SRAMs in parallel. The start is accepted only while every ring is idle,
 the drain is idle, and the response and readout FIFOs are empty, and is
-refused with status 4 otherwise. When several commands meet in one cycle at
+refused with status 4 otherwise. A record already on offer at the port does
+not refuse a start. An accepted start sets running and clears done and
+failed. A ``BIST_STATUS`` read in the same cycle on another stream returns the
+status before the start. When several commands meet in one cycle at
 the top, a BIST start is judged first: an arm command of any stream in the
 same cycle as an accepted start is refused with status 4. From the accepted
 start until the march has finished, arm commands are refused with status 4,
@@ -682,7 +690,7 @@ are accepted. A start while a march runs is refused with status 4.
    * - 0x0005
      - ``MISS_COUNT``
      - RW
-     - data words of the stream that found the ring idle, stopped or draining, 32 bits, saturating; a write clears it
+     - data words of the stream not written because the ring was idle, stopped or draining, 32 bits, saturating; a write clears it
    * - 0x0010
      - ``BIST_CMD``
      - W, global
@@ -724,8 +732,8 @@ out of reset.
 
 The end of a reset is counted in edges of its own clock. Edge 1 is the first
 rising edge at which the reset pin is sampled high. After a core reset, the
-first stream word taken is the one on ``st_*`` at edge 3, and its timestamp is 0; earlier words are
-dropped. After a readout reset, ``ro_tvalid`` may rise from edge 3 of
+first stream word taken is the one on ``st_*`` at edge 4, and its timestamp
+is 1; earlier words are dropped. After a readout reset, ``ro_tvalid`` may rise from edge 3 of
 ``ro_clk``. Configuration commands in the first word taken are carried out like
 any other.
 
