@@ -359,6 +359,15 @@ utilization over the core.
      - n/a
      - round 5: 0 router violations
      - one buffer in each
+   * - ``build-4``
+     - both levels, commit 9d45690, ``make -k -j3 signoff`` stopped after the top's second ECO round, the top then finished and signed off on that round
+     - tile signed off; top routed, two ECO rounds, sign-off failed
+     - tile +50.7; top -28.1 (sign-off)
+     - top -381 (24 endpoints)
+     - tile +5.9; top -4.4 (one endpoint)
+     - n/a
+     - 0 router violations; DRC and LVS clean
+     - top 53,656 cells
 
 Records
 -------
@@ -412,3 +421,4 @@ Records
 * ``top-19.rst``: the top on that tile with the die-sized abstract and the ECO's slew buffers, its sign-off missing setup by 1.6 ps, in release 1.4
 * ``release-1.4.rst``: one ``make signoff`` from an empty build folder at the release commit, tile signed off, top not, timed by stage, and flat timing's reference registers
 * ``top-20.rst``: the ECO's buffer beside a weak driver, tried on release 1.4's first and fourth round databases outside the make: a fifth round routed clean and reads setup +10.5 ps, hold +14.0 ps on its extraction, not signed off
+* ``build-4.rst``: main with the capture's arming-word mend (9d45690) from an empty build folder: tile signed off as in release 1.4; the top's make stopped after its second ECO round, which was signed off: setup -28.1 ps, hold -4.4 ps, one slew over

@@ -22,46 +22,36 @@ and `make ir-maps-top` (`scripts/ir_map.py`).
 
 ## Status
 
-Release 1.4 is commit 144fb0e, built by `make -k -j3 signoff
-SIGNOFF_JOBS=8` from an empty build folder (`runs/release-1.4.rst`). The
-first run was cut 5 h 31 min after its start, during the top's power
-report, when its machine was replaced; a second run of the same command
-ended in 5 h 32 min with status 2 and the same figures at every stage read.
-The figures and pictures here are the second run's. It
-lays the top out on a tile abstract whose obstructions are the die's
-outline, gives the ECO's slew step a buffer where no stronger driver
-serves, repairs the tile's setup to 35 ps at global route, and counts flat
-timing's port budgets as sign-off does.
+Main's layout was last built at commit 9d45690 (`runs/build-4.rst`), the
+first commit whose top marks a trigger entry only in a ring armed before
+the word. `make -k -j3 signoff SIGNOFF_JOBS=8` ran from an empty build
+folder and was stopped after 4 h 48 min, once the top's second ECO round
+was routed; the top was finished and signed off on that round's database
+(`make top-final top-views TOP_ABSTRACT_FROM=5_4_eco`, then `signoff run`).
+The top's third and fourth ECO rounds and its own checks were not run.
 
     SIGNOFF PASS trg_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL trg_top (not signed off): 26 passed; failed: routing, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, record
+    SIGNOFF FAIL trg_top (not signed off): 27 passed; failed: electrical; open: slack; not applicable: lock, frozen, antenna, rebuilt, record
 
-The tile is **signed off**: setup +50.7 ps at SS, hold +5.9 ps at FF, port
-skew 13.8 ps, IR 0.219% (`runs/tile-12.rst`).
+The tile is **signed off**, with the figures of release 1.4 (its netlist
+and flow are unchanged): setup +50.7 ps at SS, hold +5.9 ps at FF, port
+skew 13.8 ps, IR 0.219% (`runs/tile-12.rst`, `runs/build-4.rst`).
 
-The top of release 1.4 is **not signed off**: setup at SS misses by 1.6 ps
-at one endpoint of 22,309 (`runs/top-19.rst`, `signoff/pending`), on a
-17-cell path from stream 5's capture state to stream 0's trigger address.
-Routing and electrical fail only on their own pending rows from release
-1.3, which sign-off asks to remove: the 36 routing faults and the slew miss
-of release 1.3 are gone, and `signoff/pending` no longer lists them.
-Everything else passes: hold +14.0 ps at SS and +14.5 ps at FF, port skew
-32.6 ps at FF (25.4 at SS), clock slew 58.4 ps, IR 0.669%, DRC and LVS
-clean.
+The top is **not signed off**: setup at SS misses by 28.1 ps at 24 of 22,308 endpoints (381 ps in all), hold at FF by 4.4 ps at one endpoint, and one hold buffer's output slew is 423.3 ps against 320 ps. Everything else passes: hold +24.0 ps at SS, port skew 31.7 ps, clock slew 55.7 ps at TT, IR 0.669%, DRC and LVS clean, 53,656 cells (37,342 at synthesis). The
+failing paths cross the die on the BIST interlock's broadcast: one net of
+ten loads, five of them 110 to 130 um from its BUFx12f driver, reaches
+stream 6's response slots and ring write-data gate through 72 ps of wire
+and a 218 ps slew. The ECO found no step to apply to it: SLVT and sizing
+were spent, and the weak-driver step reads only a driver's output slew
+(13.9 ps here).
 
-After the release, commit d08eb30 gives the top's ECO a buffer beside a
-weak driver on the slowest stage of a path still short, and hands nets
-freed after DRT-1231 on to the next round. Tried by hand outside the make
-on the release's routed databases (`runs/top-20.rst`): a fifth round on
-the database that sign-off judged put a BUFx4f beside the failing path's
-AOI21x1 (`_45377_`, 18.5 fF at a 200 ps slew), routed with no violation
-and no DRT-1231, and its extraction reads setup +10.5 ps (TNS 0) and hold
-+14.0 ps at the corners where sign-off read -1.6 and +14.0. That database
-was not signed off, and main's `make signoff` has not been run.
+Release 1.4 (commit 144fb0e, `runs/release-1.4.rst`) is the last release.
+Its top, before the arming-word mend, missed setup at SS by 1.6 ps at one
+endpoint and passed everything else. The last signed-off top is release
+1.2's (commit 05f0170, `runs/release-1.2.rst`, `runs/top-17.rst`): setup
++17.8 ps, hold +15.1 ps, port skew 40.3 ps, IR 0.671%. It was not built by
+one clean make.
 
-The last signed-off top is release 1.2's (commit 05f0170,
-`runs/release-1.2.rst`, `runs/top-17.rst`): setup +17.8 ps, hold +15.1 ps,
-port skew 40.3 ps, IR 0.671%. It was not built by one clean make.
 
 The hot spots, against release 1.1 (before the hot-spot work):
 
@@ -77,7 +67,8 @@ The hot spots, against release 1.1 (before the hot-spot work):
 * "No loss of timing" against release 1.1: at the tile, setup at SS rose
   from +8.8 to +50.7 ps and hold at FF from +3.8 to +5.9 ps, while hold at
   SS fell from +18.2 to +16.5 ps and setup at FF from +165.6 to +162.3 ps.
-  At the top it is not met: setup at SS is -1.6 ps against +17.3 ps.
+  At the top it is not met: setup at SS is -28.1 ps in `build-4` (-1.6 ps
+  in release 1.4) against +17.3 ps.
 
 What closed the top's timing (`build-3`, `release-1.1`):
 
@@ -94,12 +85,12 @@ What closed the top's timing (`build-3`, `release-1.1`):
   strengthens drivers of nets over the data slew limit.
 
 `make signoff` lays the top out on the tile's early views while the tile is
-routed in detail. In release 1.4 the tile was signed off 1 h 29 min after
-the start, the top's detailed route ended at 2 h 07 min, its four ECO
-routes took 1 h 43 min (first run). In the second run the tile was signed
-off at 1 h 27 min, the top's detailed route ended at 2 h 06 min, its fourth
-ECO round at 4 h 04 min, its sign-off at 4 h 52 min and the own checks at
-5 h 32 min.
+routed in detail. In `build-4` the tile was signed off 1 h 34 min after the
+start, the top's detailed route ended at 2 h 04 min and its first ECO round
+at 2 h 59 min; the second round's route among the kept wires stopped on
+DRT-1231 three times, on three pins, before the whole top was routed
+again, and ended at 4 h 48 min. In release 1.4 the make ended at 5 h 32 min
+(fourth ECO round at 4 h 04 min, sign-off at 4 h 52 min).
 
 The earlier history: release 1.0 (commit 8ada880, `runs/release-1.0.rst`)
 signed off the tile and not the top (setup -61.8 ps, hold -19.2 ps, port
@@ -113,12 +104,14 @@ the row-end straps, the top's M7 over the tiles and clock cell spreading
 pitch and signed off the tile, not the top (`runs/release-1.3.rst`).
 
 The table gives release 1.4's figures (`runs/release-1.4.rst`, commit
-144fb0e) where no other run is named; the top's are from a database that
-sign-off failed on setup at SS by 1.6 ps.
+144fb0e) where no other run is named. Rows marked `build-4` are from the
+sign-off of main's top (commit 9d45690, `runs/build-4.rst`), which failed
+on setup, hold and one slew; the top's own checks were not run on it, and
+their rows are release 1.4's, whose top predates the arming-word mend.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile: setup +50.7 ps, hold +5.9 ps; top: setup -1.6 ps (one endpoint), hold +14.5 ps at FF (top not signed off: setup) | release 1.4 |
+| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile: setup +50.7 ps, hold +5.9 ps (release 1.4, the same in `build-4`); top: setup -28.1 ps (24 endpoints), hold -4.4 ps at FF (one endpoint), not signed off | `build-4` |
 | Readout clock 1.6 ns, asynchronous; scan shift 100 MHz | constrained in both modes; met at both levels | release 1.4 |
 | Port skew at port registers at most 44.45 ps (top) | 32.6 ps at FF, 25.4 ps at SS | release 1.4 |
 | Tile I/O budgets 400 ps in, 355 ps out | met in the tile's sign-off; port skew 13.8 ps | release 1.4 |
@@ -183,31 +176,34 @@ Closed:
 
 Open (each in `signoff/pending` where sign-off or an own check reports it):
 
-* The top of release 1.4 is not signed off: setup at SS misses by 1.6 ps
-  at one endpoint (`runs/top-19.rst`), a 17-cell SLVT path from stream 5's
-  capture state to stream 0's trigger address, which also pays 85.6 ps of
-  skew between the two streams' free clocks. The ECO's fourth round found
-  no cell left to move to SLVT, and release 1.4's ECO had no step that
-  buffers a path's weak stage (its AOI21x1 drives 18.5 fF at 200 ps).
-  Main's ECO has one since commit d08eb30, tried on edits only
-  (`runs/top-20.rst`): the next build of main is its first route and
-  sign-off.
+* The top of main is not signed off (`runs/build-4.rst`): setup at SS
+  misses by 28.1 ps at 24 endpoints, on the BIST interlock's broadcast net
+  into stream 6, whose far loads lie 110 to 130 um from their driver; hold
+  at FF misses by 4.4 ps at one endpoint; one hold buffer of the global
+  route's repair drives a net with a tile pin at 423.3 ps against the
+  320 ps data slew limit, which the ECO's slew step leaves. No ECO step
+  splits a net by distance or buffers a slow wire behind a strong driver.
+  The weak-driver step (commit d08eb30) found no driver over 120 ps on the
+  failing paths, and so was not tried. The top's third and fourth ECO
+  rounds and its own checks were not run on this build.
 * "No loss of timing" against release 1.1 is not met in full: at the tile,
   hold at SS (+16.5 against +18.2 ps) and setup at FF (+162.3 against
-  +165.6 ps); at the top, setup at SS (-1.6 against +17.3 ps), hold at SS
-  (+14.0 against +18.9 ps) and setup at FF.
-* Each incremental ECO round of release 1.4 stopped once on DRT-1231 on the
-  same pin (`u_readout.g_slot[6].stored[53]` SE), since the freed net was
-  not carried into the next round; each cost 4 to 5 minutes. Main hands
-  freed nets on to the next round (commit d08eb30); that has run only on a
-  hand-written list (`runs/top-20.rst`), not in a make.
+  +165.6 ps); at the top (`build-4`), setup at SS (-28.1 against +17.3
+  ps) and hold at FF (-4.4 ps).
+* The route among the kept wires of `build-4`'s second ECO round stopped
+  on DRT-1231 three times, on a new pin each time after the named nets were
+  freed (`g_stream[6].u_capture.ram_wd[65]` D, `u_drain.remaining[4]` SI,
+  `u_readout.g_slot[1].stored[12]` SE), and the whole top was routed again:
+  1 h 34 min for the round's route. Freed nets were handed on from round 1
+  (none were freed there).
 * Hot spots not cleared in full: clock tree buffers still lead every tile
   region, though each region now lies below release 1.2's lowest; at the
   top the tiles' feed nodes are still the worst points and row-end clock
   buffers lead VDD regions beside the SRAMs.
 * Flat timing across the hierarchy misses setup at SS by 1.6 ps on release
   1.4, on the top's one setup miss (`signoff/pending`); its hold, +5.9 ps
-  at FF, now meets, counted from sign-off's reference registers.
+  at FF, now meets, counted from sign-off's reference registers. It was
+  not run on `build-4`.
 * Hold repair at the top's global route works to a 25 ps margin that is
   not split by mode (670 hold cells in release 1.3; in release 1.4 it
   stopped after 30 at +5.6 ps, RSZ-0064).
