@@ -553,11 +553,14 @@ ECO
 ---
 
 The top's routed database is kept as it is, and an ECO is a stage on it.
-``make signoff`` runs four rounds (``5_2_eco``, ``5_4_eco``, ``5_6_eco`` and
-``5_8_eco``) between detailed routing and the abstract stage; ``make
-top-final TOP_ABSTRACT_FROM=5_route`` leaves them out, and
-``TOP_ABSTRACT_FROM=5_2_eco`` (or ``5_4_eco``, ``5_6_eco``) stops after an
-earlier round. Each round has the steps below.
+``make signoff`` runs three rounds (``5_2_eco``, ``5_4_eco`` and
+``5_6_eco``) between detailed routing and the abstract stage; ``make
+top-final TOP_ABSTRACT_FROM=5_route`` leaves them out,
+``TOP_ABSTRACT_FROM=5_2_eco`` (or ``5_4_eco``) stops after an earlier round,
+and ``TOP_ABSTRACT_FROM=5_8_eco`` adds a fourth round (``5_8_eco``). Three
+are the default because the top of ``build-5`` met every sign-off limit on
+the third round's database, while a fourth round would add about 45 minutes
+to a make of about six hours. Each round has the steps below.
 
 #. ``flow/top/eco_clock.tcl`` extracts the routed wires (or reads
    ``TOP_ECO_SPEF``) and times the clock pins at TT, the corner of

@@ -121,8 +121,11 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_LAYOUT_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) -log $(TOP_BUILD)/logs/5_route.log flow/top/detail_route.tcl
 
 # ECO
-# Part of the flow: make signoff takes the routed top through four ECO
-# rounds before the abstract and final stages. In each, a pass at TT
+# Part of the flow: make signoff takes the routed top through three ECO
+# rounds before the abstract and final stages (a fourth, 5_8_eco, runs with
+# TOP_ABSTRACT_FROM=5_8_eco; build-5's top met every sign-off limit on the
+# third round's database, while a fourth would add about 45 minutes to a
+# make of about six hours). In each, a pass at TT
 # (eco_clock.tcl) picks stronger drivers for clock nets with a pin near
 # sign-off's clock slew limit, or a buffer halfway to the far pins where no
 # driver serves. The edits (eco.tcl) then extract the routed database and
@@ -142,7 +145,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 # hold (build-3: round 1's whole reroute moved setup by 10 ps and hold by
 # 36 ps from its estimate; round 2's incremental route by 0.2 and 0).
 # make top-final TOP_ABSTRACT_FROM=5_route leaves the ECO out, and
-# TOP_ABSTRACT_FROM=5_2_eco, 5_4_eco or 5_6_eco stops after an earlier round.
+# TOP_ABSTRACT_FROM=5_2_eco or 5_4_eco stops after an earlier round.
 TOP_ECO_THREADS := 12
 # TOP_ECO_SPEF gives sign-off's extraction of round 1's database, and
 # TOP_ECO_FREED nets whose wires must be routed again with the touched ones.
@@ -205,11 +208,11 @@ $(eval $(call top_eco_round,5_2_eco,5_4_eco,eco_r2,incremental))
 $(eval $(call top_eco_round,5_4_eco,5_6_eco,eco_r3,incremental))
 $(eval $(call top_eco_round,5_6_eco,5_8_eco,eco_r4,incremental))
 
-top-eco: $(TOP_BUILD)/5_8_eco.def
+top-eco: $(TOP_BUILD)/5_6_eco.def
 
-# The routed DEF, from the ECO's last round (5_8_eco, the default), an
-# earlier round or the router (5_route), read on the tile's current abstract.
-TOP_ABSTRACT_FROM ?= 5_8_eco
+# The routed DEF, from the ECO's third round (5_6_eco, the default), another
+# round or the router (5_route), read on the tile's current abstract.
+TOP_ABSTRACT_FROM ?= 5_6_eco
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb ;
 $(eval $(call top_stamp,abstract,$(TOP_BUILD)/$(TOP_ABSTRACT_FROM).def $(TOP_COMMON) flow/top/abstract.tcl))
 

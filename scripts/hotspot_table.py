@@ -36,7 +36,7 @@ OVERFLOW = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(
 ROUTE_STAGES = {
     "tile": [("global route", ["tile global route"]), ("detailed route", ["tile detailed route"])],
     "top": [("global route", ["top global route"]), ("detailed route", ["top detailed route"]),
-            ("ECO routes", ["top ECO 1 route", "top ECO 2 route", "top ECO 3 route", "top ECO 4 route"])],
+            ("ECO routes", ["top ECO 1 route", "top ECO 2 route", "top ECO 3 route"])],
 }
 
 

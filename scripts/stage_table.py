@@ -40,8 +40,6 @@ STAGES = [
     ("top ECO 2 route", "top/5_4_eco_reroute.inputs", "top/5_4_eco.def"),
     ("top ECO 3 edits", "top/5_6_eco_edit.inputs", "top/5_6_eco_edits.def"),
     ("top ECO 3 route", "top/5_6_eco_reroute.inputs", "top/5_6_eco.def"),
-    ("top ECO 4 edits", "top/5_8_eco_edit.inputs", "top/5_8_eco_edits.def"),
-    ("top ECO 4 route", "top/5_8_eco_reroute.inputs", "top/5_8_eco.def"),
     ("top abstract", "top/abstract.inputs", "top/5_3_abstract.odb"),
     ("top fill and GDS", "top/final.inputs", "top/6_final.gds"),
     ("top views", "top/views.inputs", "dir:top/views"),
