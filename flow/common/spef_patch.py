@@ -11,7 +11,8 @@ parser.add_argument("out")
 parser.add_argument("--clock-rc", type=float, nargs=2, default=(35.0, 0.20), help="ohm and fF per um")
 parser.add_argument("--signal-rc", type=float, nargs=2, default=(32.0, 0.20), help="ohm and fF per um")
 parser.add_argument("--rename", help="TSV: net, old instance, old pin, new instance, new pin, new master; "
-                    "the net keeps its extracted wire, with the new pin standing in for the old one")
+                    "the net keeps its extracted wire, with the new pin standing in for the old one "
+                    "(a net may have several lines)")
 arguments = parser.parse_args()
 
 
@@ -41,7 +42,7 @@ if arguments.rename:
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 6:
                 sys.exit(f"spef_patch: bad line in {arguments.rename}: {line.strip()}")
-            renames[fields[0]] = fields[1:]
+            renames.setdefault(fields[0], []).append(fields[1:])
 
 keys = {}
 touched = None
@@ -68,25 +69,30 @@ with open(arguments.spef) as source, open(arguments.out, "w") as out:
             skipping = line.split()[1] in touched
             renaming = None if skipping else renamed.get(line.split()[1])
             if renaming:
-                old_inst, old_pin, new_inst, new_pin, new_master = renaming
-                old_ref = f"{keys.get(plain(old_inst), escape(plain(old_inst)))}:{old_pin}"
-                new_ref = f"{escape(plain(new_inst))}:{new_pin}"
-                pattern = re.compile(r"(?<!\S)" + re.escape(old_ref) + r"(?=\s|$)")
+                # Each old pin: its pattern, the new pin, its master, and whether it was met.
+                subs = []
+                for old_inst, old_pin, new_inst, new_pin, new_master in renaming:
+                    old_ref = f"{keys.get(plain(old_inst), escape(plain(old_inst)))}:{old_pin}"
+                    new_ref = f"{escape(plain(new_inst))}:{new_pin}"
+                    pattern = re.compile(r"(?<!\S)" + re.escape(old_ref) + r"(?=\s|$)")
+                    subs.append([old_ref, pattern, new_ref, new_master, False])
                 renaming_net = line.split()[1]
-                found = False
         if renaming and not skipping:
             if line.startswith("*END"):
-                if not found:
-                    sys.exit(f"spef_patch: {old_ref} not found in the net {renaming_net}")
+                for old_ref, _, _, _, found in subs:
+                    if not found:
+                        sys.exit(f"spef_patch: {old_ref} not found in the net {renaming_net}")
                 renaming = None
                 done_renames += 1
             else:
-                changed = pattern.sub(new_ref, line)
-                if changed != line:
-                    found = True
-                    if changed.startswith("*I "):
-                        changed = re.sub(r"\*D \S+", f"*D {new_master}", changed)
-                    line = changed
+                for sub in subs:
+                    old_ref, pattern, new_ref, new_master, _ = sub
+                    changed = pattern.sub(new_ref, line)
+                    if changed != line:
+                        sub[4] = True
+                        if changed.startswith("*I "):
+                            changed = re.sub(r"\*D \S+", f"*D {new_master}", changed)
+                        line = changed
         if skipping:
             if line.startswith("*END"):
                 skipping = False

@@ -63,9 +63,52 @@ if {$has_guides} {
 # site or two.
 set touched {}
 set rewired {}
-# Nets whose driver's pin a buffer's took over: name -> old instance, old
-# pin, new instance, new pin, new master (spef_patch.py --rename).
+# Nets that keep their extracted wire with a new cell's pin standing in for
+# an old one: name -> list of {old instance, old pin, new instance, new pin,
+# new master} (spef_patch.py --rename). A buffer beside a driver takes over
+# the driver's pin; a buffer put ahead of a load takes over the load's pin.
 set renamed {}
+proc rename_pin {net_name old_inst old_pin new_inst new_pin new_master} {
+    dict lappend ::renamed $net_name [list $old_inst $old_pin $new_inst $new_pin $new_master]
+}
+
+# insert_buffer -load_pins on one load pin, with the net that fed the load
+# keeping its extracted wire and the new buffer's input standing in for the
+# load's pin there. Without the rename that net's parasitics still named the
+# load's pin, so the timer gave the buffer's input no wire at all: in
+# build-5's first round a delay chain ahead of a leaf buffer of stream 7
+# lost the 41 ps of its 100 um input wire from the estimate, and hold at FF
+# read +15.3 ps estimated and -40.3 ps once routed.
+proc insert_buffer_ahead {pin cell name net_name} {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} {
+        # A port: no instance pin to stand in for.
+        insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name $name -net_name $net_name
+        return
+    }
+    set net [$db_pin getNet]
+    set old_inst [[$db_pin getInst] getName]
+    set old_pin [[$db_pin getMTerm] getName]
+    set before {}
+    foreach iterm [$net getITerms] {
+        dict set before [[$iterm getInst] getName] 1
+    }
+    insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name $name -net_name $net_name
+    # The new buffer is the one new load of the net (insert_buffer may add a
+    # suffix to the name given).
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $before [[$iterm getInst] getName]]} {
+            lappend found $iterm
+        }
+    }
+    if {[llength $found] != 1} {
+        error "ECO: [llength $found] new loads on [$net getName] after insert_buffer $name"
+    }
+    set iterm [lindex $found 0]
+    rename_pin [$net getName] $old_inst $old_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [[[$iterm getInst] getMaster] getName]
+}
 proc touch_net {net} {
     if {$net ne "NULL" && ![$net isSpecial]} {
         dict set ::touched [$net getName] $net
@@ -495,13 +538,16 @@ proc refresh_parasitics {} {
         }
     }
     close $out
-    # A net whose driver a buffer took over keeps its extracted wire, the
-    # buffer's pin standing in for the driver's (the weak driver step below).
+    # A net whose driver a buffer took over (the weak driver step below), or
+    # one of whose loads a buffer took over (insert_buffer_ahead), keeps its
+    # extracted wire, the buffer's pin standing in for the old one.
     set renames $::build/reports/${::eco_name}_renamed.tsv
     set out [open $renames w]
-    dict for {name value} $::renamed {
+    dict for {name entries} $::renamed {
         if {[dict exists $::rewired $name] || [[ord::get_db_block] findNet $name] eq "NULL"} continue
-        puts $out [join [list $name {*}$value] "\t"]
+        foreach value $entries {
+            puts $out [join [list $name {*}$value] "\t"]
+        }
     }
     close $out
     exec python3 flow/common/spef_patch.py --clock-rc 12.0 0.20 --rename $renames $::spef $pins $::build/${::eco_name}_estimated.spef >@ stdout
@@ -614,7 +660,7 @@ proc clock_delay_room {driver launch_margin hold_margin} {
 proc delay_clock_input {clock_in name} {
     set net [sta::sta_to_db_net [get_nets -of_objects $clock_in]]
     dict set ::touched [$net getName] $net
-    insert_buffer -load_pins $clock_in -buffer_cell $::delay_cell -buffer_name $name -net_name ${name}_net
+    insert_buffer_ahead $clock_in $::delay_cell $name ${name}_net
 }
 
 # insert_buffer may add a suffix to the names given.
@@ -1279,7 +1325,7 @@ foreach item $weak_plan {
     touch_net $short
     set was_touched [dict exists $touched $net_name]
     dict set touched $net_name $net
-    dict set renamed $net_name [list [[$driver getInst] getName] [[$driver getMTerm] getName] $name Y $weak_cell]
+    rename_pin $net_name [[$driver getInst] getName] [[$driver getMTerm] getName] $name Y $weak_cell
     lappend weak_edits [list $endpoint $before $driver $net $buffer $short $was_touched $stage $slew [$driver_master getName]]
 }
 proc weak_undo {edit} {
@@ -1293,7 +1339,14 @@ proc weak_undo {edit} {
     if {!$was_touched} {
         dict unset ::touched [$net getName]
     }
-    dict unset ::renamed [$net getName]
+    if {[dict exists $::renamed [$net getName]]} {
+        set kept [lsearch -all -inline -not -index 2 -exact [dict get $::renamed [$net getName]] [$buffer getName]]
+        if {[llength $kept]} {
+            dict set ::renamed [$net getName] $kept
+        } else {
+            dict unset ::renamed [$net getName]
+        }
+    }
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $short
 }
@@ -1391,8 +1444,7 @@ for {set round 1} {$round <= 4} {incr round} {
         }
         incr eco
         dict set touched [$net getName] $net
-        insert_buffer -load_pins $pin -buffer_cell $cell \
-            -buffer_name ${prefix}_hold_$eco -net_name ${prefix}_hold_net_$eco
+        insert_buffer_ahead $pin $cell ${prefix}_hold_$eco ${prefix}_hold_net_$eco
     }
 }
 foreach inst [$block getInsts] {
