@@ -587,10 +587,11 @@ to a make of about six hours. Each round has the steps below.
    within 15 ps of a hold miss at FF where setup allows. The margins cover the reroute, which moved long
    nets by up to 26 ps in ``top-16``. Only the new and resized cells move.
    New nets are timed on a star estimate; a net whose cells were only
-   resized, or that lost one load to a new buffer beside it, keeps its
-   extracted wire; so does a net that a buffer beside its driver took
-   over, with the buffer's pin standing in for the driver's
-   (``flow/common/spef_patch.py --rename``). The touched nets lose their
+   resized keeps its extracted wire; so does a net one of whose loads a
+   new buffer took over (delay ahead of a clock input, a hold cell), with
+   the buffer's input standing in for the load's pin, and a net that a
+   buffer beside its driver took over, with the buffer's output standing
+   in for the driver's (``flow/common/spef_patch.py --rename``). The touched nets lose their
    wires and get new guides from the incremental global route, and so do
    the nets that an earlier round's route had to free after DRT-1231.
 #. ``flow/top/eco_reroute.tcl`` removes every signal wire and routes the

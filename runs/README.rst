@@ -377,6 +377,15 @@ utilization over the core.
      - n/a
      - 0 router violations; DRC and LVS clean
      - top 53,763 cells, 76%
+   * - ``build-7``
+     - both levels, ``make -k -j4 signoff`` at 214b120 (the ECO's estimate of a buffer ahead of a load) in a folder holding build-5's stages before the top's ECO, which the make did not redo
+     - tile signed off; top routed, three ECO rounds, signed off
+     - tile +50.7; top +17.4 (sign-off)
+     - 0
+     - tile +5.9; top +10.2
+     - n/a
+     - 0 router violations; DRC and LVS clean
+     - top 53,708 cells, 76%
 
 Records
 -------
@@ -432,3 +441,4 @@ Records
 * ``top-20.rst``: the ECO's buffer beside a weak driver, tried on release 1.4's first and fourth round databases outside the make: a fifth round routed clean and reads setup +10.5 ps, hold +14.0 ps on its extraction, not signed off
 * ``build-4.rst``: main with the capture's arming-word mend (9d45690) from an empty build folder: tile signed off as in release 1.4; the top's make stopped after its second ECO round, which was signed off: setup -28.1 ps, hold -4.4 ps, one slew over
 * ``build-5.rst``: the top ECO's far-load, earlier-leaf and slew steps (fa89519) on the mended RTL, from an empty build folder in two makes, stopped after the third ECO round: both levels signed off, setup +16.5 ps, hold +9.5 ps, no slew over, every own check passes
+* ``build-7.rst``: the top ECO's estimate of a buffer put ahead of a load (214b120), the cause of round 1's hold loss read from the paths; one make of one commit in a folder holding build-5's stages before the ECO: both levels signed off, setup +17.4 ps, hold +10.2 ps, every own check passes

@@ -21,16 +21,16 @@ trg_top,bench_virus_end_ns,1938.9
 trg_top,bench_virus_start_ns,158.9
 trg_top,bench_virus_words_per_cycle,8
 trg_top,bench_words_per_cycle,8
-trg_top,cell_area_um2,8113.49
+trg_top,cell_area_um2,8109.8
 trg_top,core_area_um2,123252
 trg_top,die_area_um2,123970
 trg_top,excepted_endpoints,1576
 trg_top,exceptions,12
-trg_top,hold_slack_ns,0.00952
+trg_top,hold_slack_ns,0.010155
 trg_top,max_delays_ns,0.889
 trg_top,period_ns,0.889
-trg_top,power_mw,184.977
-trg_top,setup_slack_ns,0.016462
+trg_top,power_mw,184.958
+trg_top,setup_slack_ns,0.017372
 trg_top,synth_cells,37342
 trg_top,timed_endpoints,44889
-trg_top,wire_length_um,496945
+trg_top,wire_length_um,497005

@@ -12,7 +12,7 @@ in-band on the streams.
 
 ![Routed top](runs/top_route.png)
 
-The routed top of `build-5` (225.1 x 550.8 um, M3 to M7 shown): eight
+The routed top of `build-7` (225.1 x 550.8 um, M3 to M7 shown): eight
 tiles in one column on the west, SRAM columns A and B on the east with the
 shared logic in the channels. The placed top with a legend of units is in
 `runs/top_place.png` (run `top-12`), the routed tile in `runs/tile_route.png`.
@@ -22,35 +22,33 @@ and `make ir-maps-top` (`scripts/ir_map.py`).
 
 ## Status
 
-Main's layout was last built in `build-5` (`runs/build-5.rst`): commit
-fa89519's top ECO on commit 9d45690's RTL, the first top that marks a
-trigger entry only in a ring armed before the word. From an empty build
-folder, `make -k -j3 tile-final tile-views top-route` (at 4256906) and then
-`make -k -j3 signoff SIGNOFF_JOBS=8` (at fa89519) ran in one folder; the
-second make redid no stage of the first. It was stopped after the top's
-third ECO round, and the top was finished, signed off and checked on that
-round's database (`make top-final top-views TOP_ABSTRACT_FROM=5_6_eco`,
-`signoff run`, the own checks). The fourth ECO round was not run, so this
-is not one complete make of one commit.
+Main's layout was last built in `build-7` (`runs/build-7.rst`):
+`make -k -j4 signoff SIGNOFF_JOBS=8` at commit 214b120 in a clean clone,
+with `build` holding a copy of `build-5`'s folder. The make's content
+stamps redid none of the stages before the top's ECO, which 214b120 does
+not change (`build-4` and `build-5` routed the top to the same DEF byte for
+byte from empty folders, and `build-6` rebuilt the netlists, floorplan,
+placement and tree to the same bytes before it was stopped); it ran the
+tile's sign-off and own checks, the top's three ECO rounds, its final and
+view stages, its sign-off and own checks. This is one make of one commit,
+but not from an empty build folder.
 
     SIGNOFF PASS trg_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS trg_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
 The tile is **signed off**, with the figures of release 1.4 (its netlist
 and flow are unchanged): setup +50.7 ps at SS, hold +5.9 ps at FF, port
-skew 13.8 ps, IR 0.219% (`runs/tile-12.rst`, `runs/build-5.rst`).
+skew 13.8 ps, IR 0.219% (`runs/tile-12.rst`, `runs/build-7.rst`).
 
-The top is **signed off** on the third ECO round's database: setup
-+16.5 ps at SS, hold +9.5 ps at FF and +25.9 ps at SS, no pin over the
-320 ps data slew limit (worst 284.8 ps), clock slew 54.3 ps at TT, port
-skew 37.0 ps, IR 0.669%, DRC and LVS clean, 53,763 cells (37,342 at
-synthesis). Every own check of the top passes on that database: four-state
-reset, scan shift, SLVT share (6.6% with its tiles), power report (virus
-180.1 mW, workload 104.8 mW), flat timing (setup +16 ps, hold +5 ps), BIST
-on the routed netlist with its planted fault, the hand-off views against
-sign-off and the IR maps. The PASS is from a second sign-off run of the
-same database, once `signoff/pending` had lost build-4's rows, under which
-the first run found nothing failing.
+The top is **signed off**: setup +17.4 ps at SS, hold +10.2 ps at FF and
++25.3 ps at SS, no pin over the 320 ps data slew limit (worst 306.3 ps),
+clock slew 57.6 ps at TT against 60, port skew 38.6 ps, IR 0.669%, DRC and
+LVS clean, 53,708 cells (37,342 at synthesis). Every own check of the
+top passes in the same make: four-state reset, scan shift, SLVT share
+(6.6% with its tiles), power report (virus 180.1 mW, workload 104.8 mW),
+flat timing (setup +17 ps, hold +6 ps), BIST on the routed netlist with its
+planted fault, the hand-off views against sign-off and the IR maps. The
+make ended with exit status 0 after 4 h 46 min.
 
 Release 1.4 (commit 144fb0e, `runs/release-1.4.rst`) is the last release.
 Its top, before the arming-word mend, missed setup at SS by 1.6 ps at one
@@ -62,7 +60,7 @@ The hot spots, against release 1.1 (before the hot-spot work):
   1.25 mV on VSS, and the 99th percentiles halved (built in release 1.3,
   unchanged in 1.4). Clock buffers still lead every region, 0.75 to 1.07 um
   from a via.
-* Top: the worst VSS drop is 4.68 mV (`build-5`) against 6.40 in release 1.1; the
+* Top: the worst VSS drop is 4.68 mV (`build-7`) against 6.40 in release 1.1; the
   tiles' feed nodes are still the worst points and row-end clock buffers
   lead VDD regions beside the SRAMs.
 * (tile + top) x 1.25 is 1.04% VDD and 1.06% VSS against 3% (release 1.1:
@@ -70,10 +68,10 @@ The hot spots, against release 1.1 (before the hot-spot work):
 * "No loss of timing" against release 1.1: at the tile, setup at SS rose
   from +8.8 to +50.7 ps and hold at FF from +3.8 to +5.9 ps, while hold at
   SS fell from +18.2 to +16.5 ps and setup at FF from +165.6 to +162.3 ps.
-  At the top (`build-5`), setup at SS is +16.5 ps against +17.3 ps and hold
-  at FF +9.5 ps against +14.0 ps.
+  At the top (`build-7`), setup at SS is +17.4 ps against +17.3 ps and hold
+  at FF +10.2 ps against +14.0 ps.
 
-What closed the top's timing (`build-3`, `release-1.1`, `build-5`):
+What closed the top's timing (`build-3`, `release-1.1`, `build-5`, `build-7`):
 
 * the BIST interlock's asks (march start, arm, clear) decoded into
   free-clock registers, so the broadcast no longer launches behind the
@@ -91,40 +89,46 @@ What closed the top's timing (`build-3`, `release-1.1`, `build-5`):
   free leaf of the shared logic), a buffer takes the far loads of a slow
   wire (the interlock's broadcast net into stream 6, 72.5 ps of wire), and
   the slew step takes any net over its target, tile pins among its loads
-  or not.
+  or not;
+* in `build-7`, the ECO's estimate of a buffer put ahead of a load: the
+  buffer's input takes over the load's pin in the kept wire, where the
+  timer had given it no wire (round 1's reroute moved hold 12.6 ps from the
+  estimate, against 55.6 ps in `build-5`).
 
 `make signoff` lays the top out on the tile's early views while the tile is
-routed in detail. In `build-5` the tile's views were written 1 h 29 min
-after the start, the top's detailed route ended at 2 h 12 min, and its ECO
-rounds at 3 h 08 min, 4 h 27 min and 5 h 11 min; the second and third
-rounds' routes among the kept wires stopped on DRT-1231 (the second was
-then routed whole). The top's sign-off took 36 min.
+routed in detail. In `build-5`, from an empty folder, the tile's views were
+written 1 h 29 min after the start and the top's detailed route ended at
+2 h 12 min. In `build-7` the top's three ECO rounds took 56 min, 1 h 8 min
+and 1 h 24 min, of which 1 h 9 min went to route tries that stopped on
+DRT-1231 (both later rounds were then routed whole); the top's sign-off
+took 39 min and its own checks 36 min. A make of every level from an empty
+folder would so take about 7 h here.
 
 The history of the runs, from release 1.0 on, is in `runs/README.rst` and
 the run records it lists.
 
-The table gives `build-5`'s figures (`runs/build-5.rst`: RTL of commit
-9d45690, ECO of fa89519) where no other run is named; the tile's are
-release 1.4's, equal in `build-5`.
+The table gives `build-7`'s figures (`runs/build-7.rst`: RTL of commit
+9d45690, flow of 214b120) where no other run is named; the tile's are
+release 1.4's, equal in `build-7`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile: setup +50.7 ps, hold +5.9 ps (release 1.4, the same in `build-5`); top: setup +16.5 ps at SS, hold +9.5 ps at FF and +25.9 ps at SS | `build-5` |
-| Readout clock 1.6 ns, asynchronous; scan shift 100 MHz | constrained in both modes; met at both levels | `build-5` |
-| Port skew at port registers at most 44.45 ps (top) | 37.0 ps at SS, 36.6 ps at FF | `build-5` |
+| Core clock 0.889 ns at SS 0.63 V 100 C, hold at FF, 27/8 ps uncertainty, 5% OCV | tile: setup +50.7 ps, hold +5.9 ps (release 1.4, the same in `build-7`); top: setup +17.4 ps at SS, hold +10.2 ps at FF and +25.3 ps at SS | `build-7` |
+| Readout clock 1.6 ns, asynchronous; scan shift 100 MHz | constrained in both modes; met at both levels | `build-7` |
+| Port skew at port registers at most 44.45 ps (top) | 38.6 ps at SS, 37.7 ps at FF | `build-7` |
 | Tile I/O budgets 400 ps in, 355 ps out | met in the tile's sign-off; port skew 13.8 ps | release 1.4 |
 | Tile latency at most 7 cycles | 6 | release 1.3 |
 | Throughput 8 words per cycle (576 Gb/s) | 8.000 | release 1.3, top bench |
 | Comparators 12 to 16, tile about 26,000 cells | 14; 26,080 cells at synthesis, 28,439 routed | release 1.4 |
-| Top about 37,000 cells at first synthesis | 37,342 at synthesis, 53,763 routed (hold and ECO cells included, macros not counted) | `build-5` |
+| Top about 37,000 cells at first synthesis | 37,342 at synthesis, 53,708 routed (hold and ECO cells included, macros not counted) | `build-7` |
 | Tile outline 2.5:1, 52% utilization, M1 to M6, die at most 9,310 um2 | 152.5 x 61.0 um (9,305 um2), 51.3% routed, no wire above M6 | release 1.4 |
-| Top: tiles west, channels at most 10 um, M1 to M7, M8 and M9 power, die at most 124,000 um2 | 225.1 x 550.8 um (123,970 um2), 76% utilization, signal wires on M2 to M7 | `build-5` |
-| SLVT at most 28% of cells | tile 5.8%, top with its tiles 6.6% | `build-5` |
-| Static IR at most 3% at 1.25 x virus power: tile 0.5%, top 1.9% at virus power | tile 0.219% (VDD); top 0.669% (VSS, 4.68 mV); (tile + top) x 1.25 is 1.04% VDD and 1.06% VSS | `build-5`, `tile-12` |
-| Virus power above the workload's | tile, final netlist at TT: virus 14.841 mW, workload 9.386 mW (release 1.4, the same in `build-5`); top with its tiles, final netlist at TT: virus 180.1 mW, workload 104.8 mW (SRAMs from their typical view, an estimate) | `build-5` |
-| DRC and LVS | both levels clean at sign-off (the top's whole GDS with the tiles' GDS merged); no routing fault at either level | `build-5` |
-| Scan, four-state reset, BIST | final netlists: every chain shifts through (tile 1,429 to 1,430 flops; top 13,894 to 13,903 and one readout chain of 161), no control output unknown after reset; the march passes on all eight SRAMs of the routed netlist and fails naming SRAM 3, address 0x5a, bit 37 with a planted stuck-at cell (zero delay) | `build-5` |
-| Benches: coverage 90%, mutants | tile 100% lines and branches; top 98.6% lines and 96.3% branches, mutants pass with two argued survivors | `build-5` |
+| Top: tiles west, channels at most 10 um, M1 to M7, M8 and M9 power, die at most 124,000 um2 | 225.1 x 550.8 um (123,970 um2), 76% utilization, signal wires on M2 to M7 | `build-7` |
+| SLVT at most 28% of cells | tile 5.8%, top with its tiles 6.6% | `build-7` |
+| Static IR at most 3% at 1.25 x virus power: tile 0.5%, top 1.9% at virus power | tile 0.219% (VDD); top 0.669% (VSS, 4.68 mV); (tile + top) x 1.25 is 1.04% VDD and 1.06% VSS | `build-7`, `tile-12` |
+| Virus power above the workload's | tile, final netlist at TT: virus 14.841 mW, workload 9.386 mW (release 1.4, the same in `build-7`); top with its tiles, final netlist at TT: virus 180.1 mW, workload 104.8 mW (SRAMs from their typical view, an estimate) | `build-7` |
+| DRC and LVS | both levels clean at sign-off (the top's whole GDS with the tiles' GDS merged); no routing fault at either level | `build-7` |
+| Scan, four-state reset, BIST | final netlists: every chain shifts through (tile 1,429 to 1,430 flops; top 13,894 to 13,903 and one readout chain of 161), no control output unknown after reset; the march passes on all eight SRAMs of the routed netlist and fails naming SRAM 3, address 0x5a, bit 37 with a planted stuck-at cell (zero delay) | `build-7` |
+| Benches: coverage 90%, mutants | tile 100% lines and branches; top 98.6% lines and 96.3% branches, mutants pass with two argued survivors | `build-7` |
 
 ![Top IR drop on VSS](runs/top_ir_vss.png)
 
@@ -137,11 +141,15 @@ Closed:
 * Both levels signed off from one `make signoff` of one commit from a clean
   checkout, timed by stage within 6 hours, with every own check passing on
   the final databases (release 1.1, `runs/release-1.1.rst`).
-* The top with the arming-word mend signed off, with every own check of
-  the top run and passing on its database (`build-5`, `runs/build-5.rst`),
-  after the ECO gained an earlier leaf for a register that launches short
-  paths, a buffer ahead of the far loads of a slow wire, and a slew step
-  for any net over its target.
+* The top with the arming-word mend signed off by one make of one commit,
+  with every own check of the top run on its database (`build-7`,
+  `runs/build-7.rst`), after the ECO gained an earlier leaf for a register
+  that launches short paths, a buffer ahead of the far loads of a slow wire,
+  a slew step for any net over its target (`build-5`) and a true estimate
+  of a buffer put ahead of a load (`build-7`).
+* The cause of round 1's hold loss in `build-4` and `build-5` (+15.3 ps
+  estimated, -40.3 ps routed): a delay chain's input had no wire in the
+  estimate; mended in commit 214b120 (`runs/build-7.rst`).
 * Own checks on the final netlists: four-state reset, scan shift, SLVT
   share, utilization, flat timing across the hierarchy, BIST on the routed
   netlist with a planted fault, the power report (virus above workload),
@@ -178,22 +186,28 @@ Closed:
 
 Open (each in `signoff/pending` where sign-off or an own check reports it):
 
-* No one complete `make signoff` of one commit has laid out this top:
-  `build-5` ran the layout stages before the ECO at 4256906 and the rest at
-  fa89519 (the second make redid none of the first), and stopped after the
-  third of four ECO rounds.
+* No `make signoff` from an empty build folder has laid out this top at
+  one commit: `build-7` ran at 214b120 in a folder that held `build-5`'s
+  stages before the ECO (equal, stage by stage, to what the runs from
+  empty folders wrote). Such a make takes about 7 h here, over an hour of
+  it in ECO route tries that stop on DRT-1231.
 * "No loss of timing" against release 1.1 is not met in full: at the tile,
   hold at SS (+16.5 against +18.2 ps) and setup at FF (+162.3 against
-  +165.6 ps); at the top (`build-5`), setup at SS (+16.5 against +17.3 ps)
-  and hold at FF (+9.5 against +14.0 ps).
-* The routes among the kept wires of `build-5`'s second and third ECO rounds
-  stopped on DRT-1231; the pin `u_readout.g_slot[1].stored[12]` SE stopped
-  both (and build-4's second round). The second round was then routed
-  whole (1 h 14 min for its route), the third routed with that pin's net
-  freed. No step frees such nets ahead of the first try.
-* Round 1's whole reroute took hold at FF from +15.3 ps on the ECO's
-  estimate to -40.3 ps (build-4: +12.0 to -38.6); round 2's hold cells
-  repaired it. The cause was not read from the paths.
+  +165.6 ps); at the top (`build-7`), hold at FF (+10.2 against +14.0 ps);
+  the top's setup at SS is now +17.4 against +17.3 ps.
+* Routes among the kept wires stop on DRT-1231 at a scan pin of a net the
+  round did not touch: `u_readout.g_slot[1].stored[12]` SE (`build-4`
+  round 2, `build-5` rounds 2 and 3, `build-7` round 3),
+  `g_stream[5].u_config.miss_count[8]` SE (`build-5` round 2, `build-7`
+  round 3), `u_readout.g_slot[2].stored[38]` SE and `u_drain.remaining[4]`
+  SI (`build-7` round 2). The first two, read in `build-5`'s databases,
+  have one access point each in the router's pin access before and after
+  the edits, and no cell within 3 um of them changed in the round. In
+  `build-7` both later rounds were routed whole after two stopped tries.
+  No step frees such nets ahead of the first try, and the cause is not
+  known.
+* Round 1's reroute still moves hold by 12.6 ps from its estimate
+  (`build-7`: +15.0 to +2.4 ps); round 2 repairs it.
 * Hot spots not cleared in full: clock tree buffers still lead every tile
   region, though each region now lies below release 1.2's lowest; at the
   top the tiles' feed nodes are still the worst points and row-end clock
@@ -241,7 +255,7 @@ ECO scripts that no stage of `make signoff` or CI runs stay in the tree:
 `flow/tile/eco.tcl` (`make tile-eco`, last run in `tile-6`, commit
 47304dd) and `flow/top/eco_route.py` with `flow/top/eco_splice.py` (the
 top ECO's `TOP_ECO_ROUTE=touched`, last run in `top-12`, commit dcb0610).
-Neither was run on `build-5`.
+Neither was run on `build-7`.
 
 ## Layout of the repository
 
